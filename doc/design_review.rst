@@ -1,0 +1,122 @@
+Kolinsky-CAL design review
+==========================
+
+The block specification was reviewed against the requirements before design work,
+in three independent passes: ordinary operation, limits with errors and mode
+changes, and budgets. The reviewers had no part in the plan. Every finding below
+came with a worked failing case, and the specification was fixed as stated. Bench
+runs are named by their ``+test=`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 8 32 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - One select swapped coefficients and INL halves together. The host loads
+       half 1 and swaps, the next estimator swap flips back to half 0, which was
+       never written, so y saturates and the tables alternate every block. A
+       background swap during the 1,024-write load commits a half-written table.
+     - high
+     - Coefficients are committed by copying shadow to active. The tables have
+       their own half select, flipped only by a host table swap once the write
+       queue has drained. ``inl_enable`` (reset 0) gates the INL term.
+     - ``swaps``: background swaps before, during and after a table load, checked
+       sample by sample against the reference model
+   * - 2
+     - With two banks and a select, the shadow holds the set from two swaps back,
+       so v(n+1) = v(n-1) + k(T - v(n)), which alternates and grows for any k > 0
+       (100, 0, 112.5, -1.6, 125.2). With background off, the shadow integrates a
+       constant residual until it saturates.
+     - high
+     - The shadow is written as active + step, and only while background updates
+       are enabled.
+     - ``background``: at least 32 blocks with a fixed offset, gain and skew
+       error, each coefficient settling within one step of its target and never
+       alternating between two values
+   * - 3
+     - Lane 2 is reset for three lane cycles with write pointer 13, read pointer
+       10 and fill 3. Core sees fills of 3, 5, 4, 3 and 3, twelve stale samples
+       leave with ``n_valid`` high and no flag, and the pointer jump from Gray 1011
+       to 0000 changes three bits at once.
+     - high
+     - Each ``s_laneN_rst_n`` also enters core through its own reset
+       synchronizer. While it is asserted core ignores the pointer, drops
+       ``n_valid`` and sets the lane's status bit. On release core reloads the read
+       pointer and searches.
+     - ``resets``: each lane reset alone in mid-traffic, with a read of
+       ``STATUS`` and ``EVENTS`` in the first cycle after release, and the
+       lane alignment model
+   * - 4
+     - Folding one array row per cell gives the first cell four operations, 112
+       cycles a row and not 84. Either folded rate fails a fixed 60,000-cycle goal
+       (172,032 or 229,376), and a first synthesis only 8% over the estimate makes
+       "nearest 50,000" choose it.
+     - high
+     - The folded build gives each cell three operations ({11, 12, 13},
+       {14, 22, 23}, {24, 33, 34}), 84 cycles a row. The goal is solve cycles
+       times solver cells at most 540,000, which holds each build to its own rate.
+       Fixing nine cells was not taken, because the solver's cell count is the
+       sizing knob of the requirements, and the cell ceiling stays at twice the
+       estimate because synthesis settings alone move the count by half.
+     - ``calibration``: ``FIGURE solve_cycles`` and ``FIGURE solver_cells``, and
+       the goal in every sign-off run
+   * - 5
+     - Lane 0 leads lane 3 by 1.5 lane periods at one power-up, so from their own
+       pins lane 3 reads 18 cycles and lane 0 reads 21. At the next power-up lane 0
+       arrives last and reads 18. A check of the last lane alone passes both.
+     - high
+     - Latency is counted from the frame's arrival (the last lane's marked
+       word), which every lane shares after deskew, so it is the same on every
+       lane and must be D or D + 1 across power-ups. Each lane is also held to 25
+       from its own pins.
+     - ``latency``: at least eight power-ups with independent, drifting lane
+       phases, all four lanes checked, in RTL and netlist simulation
+   * - 6
+     - Lane 3 trails by 1.5 lane periods and the search starts inside that window.
+       Lane 3 holds frame k and lanes 0 to 2 hold frame k + 1, so the block leaves
+       reset misaligned, or with F of 7 words or less passes every later marker
+       check one frame apart.
+     - medium
+     - Alignment is accepted only when all four marked words reach the head
+       within two words of the first. Every lane searches again if any holds for
+       more than three words, whatever ``auto_realign`` says. F is a register, a
+       power of two from 16 to 1024.
+     - ``align``: the search started at each word offset inside the lead window,
+       and the lane alignment model
+   * - 7
+     - The synchronized pointer lags the writer by up to two words, so an entry is
+       overwritten at a true fill of 9 while the read side sees 7 and passes it.
+       The earliest lane can drift 4.5 words before any flag, and passes 25 cycles
+       after 2.
+     - medium
+     - Each lane's fill is recorded at release. A move of more than one word
+       either way, or a synchronized fill above 6, is flagged and realigns if
+       ``auto_realign`` is set.
+     - ``drift``: one lane moved two words early and then two words late, with no
+       wrong sample leaving with ``n_valid`` high, and the lane alignment model
+   * - 8
+     - Sign-off rounds periods to 1e-5, so an SDC with the exact 941.176 ps period
+       failed ``period_ns = 0.941``.
+     - medium
+     - Periods are 0.941176 and 1.882352 ns and setup uncertainties 0.028235 and
+       0.05647 ns. The cell limit stays a ceiling of twice the estimate (see 4).
+       No goal was set on sign-off's clock skew and latency figures, because they
+       span every register and clock of the level. Our tree script measures each
+       tree against 80 ps skew and 350 ps insertion instead.
+     - ``signoff run --early`` on the first placed database, in ``func`` and
+       ``shift``, and the tree script after CTS
+   * - 9
+     - The unit table sums to 50,400 and not 48,000. Hold buffers on the 1,444
+       macro input pins (about 55 ps of hold each), shift hold buffers and the
+       trees then add 10 to 15 points of utilization to an outline sized from
+       synthesis.
+     - medium
+     - The outline is set at RTL freeze from the routed first pass. Macro clock
+       pins are clocked no later than the registers that drive them.
+     - the cell count at first synthesis, and utilization at placement and after
+       routing, recorded with the runs

@@ -1,0 +1,594 @@
+Kolinsky-CAL interface specification
+====================================
+
+This is what the block shows at its ports and registers. A testbench can be built
+from it alone. Times are in core cycles unless a clock is named.
+
+Ports
+-----
+
+The module header lists the ports in the order of this table. The parameter
+``SOLVER_CELLS`` (9 or 3, default 9) selects the solver build and is readable in
+the ``SOLVER_CELLS`` register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0625 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``s_lane0_clk`` to ``s_lane3_clk``
+     - in
+     - 1 each
+     -
+     - lane clocks, 531.25 MHz, one per bank
+   * - ``s_lane0_rst_n`` to ``s_lane3_rst_n``
+     - in
+     - 1 each
+     - async
+     - lane resets, active low
+   * - ``s_lane0_data`` to ``s_lane3_data``
+     - in
+     - 48 each
+     - laneN
+     - four 12-bit samples per lane word
+   * - ``s_lane0_frame`` to ``s_lane3_frame``
+     - in
+     - 1 each
+     - laneN
+     - frame marker, high with the first word of a frame
+   * - ``s_lane0_trim`` to ``s_lane3_trim``
+     - out
+     - 10 each
+     - core
+     - delay trim to the bank, signed
+   * - ``s_tone_en``
+     - out
+     - 1
+     - core
+     - calibration tone enable
+   * - ``n_data``
+     - out
+     - 128
+     - core
+     - eight corrected samples per cycle
+   * - ``n_valid``
+     - out
+     - 1
+     - core
+     - ``n_data`` holds aligned, corrected samples
+   * - ``n_frame``
+     - out
+     - 1
+     - core
+     - ``n_data`` holds the first sample of a frame
+   * - ``w_clk``
+     - in
+     - 1
+     -
+     - register port clock, 125 MHz
+   * - ``w_rst_n``
+     - in
+     - 1
+     - async
+     - register port reset, active low
+   * - ``w_req``
+     - in
+     - 1
+     - cfg
+     - request
+   * - ``w_write``
+     - in
+     - 1
+     - cfg
+     - 1 write, 0 read
+   * - ``w_addr``
+     - in
+     - 16
+     - cfg
+     - word address
+   * - ``w_wdata``
+     - in
+     - 32
+     - cfg
+     - write data
+   * - ``w_ack``
+     - out
+     - 1
+     - cfg
+     - acknowledge
+   * - ``w_err``
+     - out
+     - 1
+     - cfg
+     - error, valid while ``w_ack`` is high
+   * - ``w_rdata``
+     - out
+     - 32
+     - cfg
+     - read data, valid while ``w_ack`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 16
+     - scan
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan
+     - chain outputs (tied low in RTL, connected when chains are stitched)
+
+Port timing in ``func``: lane inputs arrive between 150 and 750 ps after their lane
+clock, trims and ``s_tone_en`` have 470 ps of output delay, the north outputs
+425 ps, and the register port 3.2 ns each way. ``scan_en`` and ``test_mode`` are 0
+in functional operation.
+
+Number formats
+--------------
+
+Samples and words
+~~~~~~~~~~~~~~~~~
+
+* Lane word bits [12j+11:12j] hold lane sample j, with j = 0 the oldest. Samples
+  are signed 12-bit two's complement.
+* ADC sample n comes from lane n mod 4.
+* ``n_data[16k+15:16k]`` holds corrected ADC sample 8c + k of core cycle c. Lane N
+  feeds slots N and N + 4: in core cycle c it supplies its lane samples 2c (slot N)
+  and 2c + 1 (slot N + 4). The first half of a lane word (j = 0, 1) goes out in the
+  even cycle and the second half (j = 2, 3) in the odd cycle.
+* ``s_laneN_frame`` is high with the lane word whose sample 0 is the first sample of
+  a frame. Marked words repeat every F = 2^``frame_log2`` words.
+* ``n_frame`` is high with the output word that holds a frame's first sample,
+  which is always the even cycle of a lane word.
+* While ``n_valid`` is low, ``n_data`` and ``n_frame`` carry no meaning.
+
+Correction
+~~~~~~~~~~
+
+For each slot, with x the signed 12-bit sample:
+
+* a = 16x - offset (offset signed 16-bit, in 1/16 LSB)
+* p = (a * gain) >>> 14 (gain unsigned 16-bit, Q2.14, 16384 is 1.0), where >>> is
+  an arithmetic shift, that is floor
+* code = x + 2048 (offset binary, 0 to 4095), segment = code[11:5],
+  fraction = code[4:0]
+* the table word at address ``segment`` holds half 0 in bits [31:0] and half 1 in
+  bits [63:32], and in a half, base = bits [15:0] and slope = bits [31:16], both
+  signed
+* inl = base + ((slope * fraction) >>> 5) while ``inl_enable`` is 1, else 0, read
+  from the active half
+* y = sat16(p + inl), saturated to -32768 .. 32767
+
+A sample takes exactly 7 core cycles through ``slot_correct`` and one more through
+the output register.
+
+After a core reset: offset 0, gain 16384, trims 0, table half 0 active (so table
+writes go to half 1), ``inl_enable`` 0. The table macros are not reset.
+
+Trims
+~~~~~
+
+``s_laneN_trim`` is signed 10-bit two's complement, driven from a register loaded
+from the shadow trim when a coefficient commit enters the pipeline.
+
+Calibration results
+~~~~~~~~~~~~~~~~~~~
+
+For lane L the fit is x_L(m) = c_L + A_L cos(2 pi ``PHASE_INC`` (4m + L) / 2^24 +
+phi_L) over the 512 samples m = 0 to 511 of one capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Format
+     - Value
+   * - ``CAL_OFFSET``
+     - signed 16, 1/16 LSB
+     - round(16 c_L), also written to the shadow offset
+   * - ``CAL_AMPLITUDE``
+     - unsigned 16, LSB
+     - round(A_L)
+   * - ``CAL_GAIN``
+     - unsigned 16, Q2.14
+     - round(16384 mean(A) / A_L), also written to the shadow gain
+   * - ``CAL_PHASE``
+     - signed 16, 2^-16 turns
+     - round(65536 (phi_L - mean(phi)) / 2 pi), phases wrapped into -0.5 .. 0.5
+       turn relative to lane 0 before the mean
+   * - shadow trim
+     - signed 10
+     - sat10((``CAL_PHASE`` * ``TRIM_SCALE``) >>> 12)
+
+For a tone of 1000 to 1900 LSB, offsets below 64 LSB, gain errors below 5% and
+skews below 0.05 sample, the results must be within 4 (offset), 32 (gain) and 24
+(phase) of the exact fit.
+
+Estimators
+~~~~~~~~~~
+
+For each lane L, over blocks of 2^B lane samples (both slots of the lane, B =
+``block_log2``):
+
+* mean_L = (sum of y) >>> B
+* mag_L = (sum of abs(y)) >>> B
+* corr_L = (sum of sign(y[n]) (y[n+1] - y[n-1])) >>> B, where y[n-1] and y[n+1]
+  are the neighbouring ADC samples (the neighbouring slots, across the cycle
+  boundary), and sign(0) = 0
+* mag_avg and corr_avg are the means of the four lanes' values.
+
+At each block end with ``bg_enable`` set, lane L writes its shadow set as the
+active set plus a step for each coefficient, and requests a coefficient swap if any
+step is not zero. Steps, with dead = ``BG_DEAD``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Coefficient
+     - Step +
+     - Step -
+   * - offset (``BG_STEP[7:0]``)
+     - mean_L > dead
+     - mean_L < -dead
+   * - gain (``BG_STEP[15:8]``)
+     - mag_L - mag_avg < -dead
+     - mag_L - mag_avg > dead
+   * - trim (``BG_STEP[23:16]``)
+     - corr_L - corr_avg < -dead
+     - corr_L - corr_avg > dead
+
+Otherwise the step is 0. With ``bg_enable`` clear nothing is written, and the
+``EST_*`` registers still update at every block end.
+
+Register map
+------------
+
+Addresses are 16-bit word addresses and data is 32 bits. Bits not listed read 0 and
+ignore writes. 16-bit fields read zero-extended in bits [31:16], the signed ones
+too. Registers marked "param" reset to the build's value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4B430100
+     - constant
+   * - 0x0001
+     - ``CTRL``
+     - RW
+     - 0x00000A40
+     - [0] ``bg_enable``, [1] ``inl_enable``, [2] ``auto_realign``,
+       [7:4] ``frame_log2`` (reset 4, a written value below 4 stores 4, above 10
+       stores 10), [11:8] ``block_log2`` (reset 10, below 6 stores 6, above 14
+       stores 14)
+   * - 0x0002
+     - ``COMMAND``
+     - WO
+     - n/a
+     - write 1 to pulse: [0] ``cal_start``, [1] ``realign``, [2] ``coef_swap``,
+       [3] ``table_swap``
+   * - 0x0003
+     - ``STATUS``
+     - RO
+     - n/a
+     - [0] aligned, [1] ``cal_busy``, [2] ``cal_done``, [3] coefficient swap
+       pending, [4] table swap pending, [5] active table half, [11:8] lane N reset
+       seen by core now
+   * - 0x0004
+     - ``EVENTS``
+     - W1C
+     - 0
+     - sticky: [3:0] lane N was reset, [7:4] lane N fill check failed, [8] search
+       restarted by the hold timeout, [9] ``cal_start`` ignored while a
+       calibration ran
+   * - 0x0005
+     - ``SETTLE``
+     - RW
+     - 256
+     - [15:0] core cycles from tone on to capture start
+   * - 0x0006
+     - ``PHASE_INC``
+     - RW
+     - 0
+     - [23:0] tone phase step per ADC sample, 2^-24 turns
+   * - 0x0007
+     - ``TRIM_SCALE``
+     - RW
+     - 0
+     - [15:0] signed
+   * - 0x0008
+     - ``BG_STEP``
+     - RW
+     - 0x00010101
+     - [7:0] offset step, [15:8] gain step, [23:16] trim step, unsigned
+   * - 0x0009
+     - ``BG_DEAD``
+     - RW
+     - 16
+     - [15:0] dead band
+   * - 0x000A
+     - ``FILL``
+     - RO
+     - 0
+     - [4N+3:4N] lane N fill recorded at release
+   * - 0x000B
+     - ``SOLVE_CYCLES``
+     - RO
+     - 0
+     - [31:0] cycles from the first row issued to the last lane's results written,
+       of the last calibration
+   * - 0x000C
+     - ``SOLVER_CELLS``
+     - RO
+     - param
+     - [7:0] ``SOLVER_CELLS``
+   * - 0x0010 + 4N
+     - ``SHADOW_OFFSET`` lane N
+     - RW
+     - 0
+     - [15:0]
+   * - 0x0011 + 4N
+     - ``SHADOW_GAIN`` lane N
+     - RW
+     - 16384
+     - [15:0]
+   * - 0x0012 + 4N
+     - ``SHADOW_TRIM`` lane N
+     - RW
+     - 0
+     - [9:0], read zero-extended
+   * - 0x0020 + 4N
+     - ``ACTIVE_OFFSET`` lane N
+     - RO
+     - 0
+     - [15:0]
+   * - 0x0021 + 4N
+     - ``ACTIVE_GAIN`` lane N
+     - RO
+     - 16384
+     - [15:0]
+   * - 0x0022 + 4N
+     - ``ACTIVE_TRIM`` lane N
+     - RO
+     - 0
+     - [9:0]
+   * - 0x0030 + 4N
+     - ``CAL_OFFSET`` lane N
+     - RO
+     - 0
+     - [15:0]
+   * - 0x0031 + 4N
+     - ``CAL_GAIN`` lane N
+     - RO
+     - 0
+     - [15:0]
+   * - 0x0032 + 4N
+     - ``CAL_PHASE`` lane N
+     - RO
+     - 0
+     - [15:0]
+   * - 0x0033 + 4N
+     - ``CAL_AMPLITUDE`` lane N
+     - RO
+     - 0
+     - [15:0]
+   * - 0x0040 + 4N
+     - ``EST_MEAN`` lane N
+     - RO
+     - 0
+     - [15:0] last block's mean
+   * - 0x0041 + 4N
+     - ``EST_MAG`` lane N
+     - RO
+     - 0
+     - [15:0] last block's magnitude
+   * - 0x0042 + 4N
+     - ``EST_CORR`` lane N
+     - RO
+     - 0
+     - [15:0] last block's phase correlation
+   * - 0x1000 to 0x13FF
+     - INL table
+     - WO
+     - n/a
+     - address [9:7] slot and [6:0] segment, data [15:0] base and [31:16] slope,
+       written to the shadow half of that slot's table
+
+``STATUS`` and ``FILL`` have no reset value of their own: they show state that
+reset clears (``FILL`` reads 0 until the first release).
+
+Access results
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - ``w_err``
+     - ``w_rdata``
+     - Effect
+   * - read or write of a mapped register
+     - 0
+     - register value (reads)
+     - as the map says
+   * - read or write of an unmapped address
+     - 1
+     - 0
+     - none
+   * - write to a read-only register
+     - 1
+     - 0
+     - none
+   * - read of ``COMMAND``
+     - 0
+     - 0
+     - none
+   * - read of an INL table address
+     - 1
+     - 0
+     - none (the correction path owns the read port)
+
+Handshake
+~~~~~~~~~
+
+The master drives ``w_addr``, ``w_write`` and ``w_wdata`` and raises ``w_req`` in
+the same ``w_clk`` cycle, and holds all four until it sees ``w_ack``. The block
+raises ``w_ack`` with ``w_rdata`` and ``w_err`` valid, and holds them until the
+master drops ``w_req``. ``w_ack`` then falls, and the master may raise the next
+request once it has seen ``w_ack`` low. ``w_ack`` never rises without a request,
+and the data with it always belongs to that request.
+
+A register access takes about four ``w_clk`` cycles from ``w_req`` to ``w_ack``
+(two synchronizer stages each way and the access). A table write that meets a
+pending table swap, and any access during a core reset, take longer, as below.
+
+Where requests meet
+-------------------
+
+These are the outcomes wherever two requests can meet on one address or resource.
+Where the order is free, both results are correct and the testbench must accept
+either.
+
+Swaps and table writes
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - coefficient swap requests (host, sequencer, estimators) before one frame
+       boundary
+     - They merge into one commit at that boundary, which copies the shadow set
+       as it stands in the boundary cycle. A shadow write that lands in the
+       boundary cycle itself is not in this commit but in the next one.
+   * - a coefficient swap and INL table writes
+     - Independent. A coefficient commit never changes the table half select,
+       and a table write never changes a coefficient.
+   * - a coefficient swap and a table swap
+     - Independent. Each takes effect at its own frame boundary, which may be the
+       same one, and then both change on the same sample index.
+   * - a table swap and table writes already queued
+     - The swap waits until every queued write has reached the shadow half, and
+       then for the next frame boundary.
+   * - a table write while a table swap is pending
+     - The write is held (its ``w_ack`` is delayed) until the swap has taken
+       effect, and then lands in the new shadow half.
+   * - a second table swap while one is pending
+     - Merged into the pending one: the half select flips once.
+   * - ``COMMAND`` with several bits set
+     - Each bit acts as if written alone, in the order ``cal_start``, ``realign``,
+       ``coef_swap``, ``table_swap``, all in the same cycle.
+
+Every slot and every table read mux switches on the same sample index: the first
+output word after a commit or flip has all eight samples under the new set, and the
+word before has all eight under the old one.
+
+Shadow writes
+~~~~~~~~~~~~~
+
+Writes to one lane's shadow set that land in one cycle are resolved per field:
+the host wins over calibration, and calibration over an estimator. Writes in
+different cycles leave the last one. An estimator writes its lane's whole set at
+each block end with ``bg_enable`` set, so a host that loads shadow values should
+clear ``bg_enable`` first.
+
+Calibration
+~~~~~~~~~~~
+
+``cal_start`` while a calibration runs is ignored and sets ``EVENTS[9]``. The
+running calibration is not disturbed. ``cal_done`` stays high from the end of a
+calibration until the next accepted ``cal_start`` or a core reset. The calibration
+ends with one coefficient swap request, which merges with any other request before
+the same boundary.
+
+A loss of alignment during a capture (``realign``, a lane reset or a fill flag)
+restarts the capture: it begins again, from record word 0, at the first frame
+marker after the lanes are released again.
+
+Control bits
+~~~~~~~~~~~~
+
+A write of ``inl_enable`` reaches every slot in the same cycle, so the output word
+where the INL term starts or stops is the same for all eight slots. It is not tied
+to a frame boundary. ``frame_log2`` should be written only while the lanes are
+reset or followed by ``realign``, because the marker checks use it at once.
+
+A W1C write to ``EVENTS`` and an event on the same bit in the same cycle leave the
+bit set.
+
+Resets and accesses
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Register access while it is asserted
+     - Access in the first cycle after it ends
+   * - ``core_rst_n``
+     - The request is taken by the cfg half and waits, with ``w_ack`` low. No
+       register changes.
+     - Core takes a request 24 core cycles after its reset synchronizer releases
+       (two core cycles after the port). The access then completes normally
+       against the reset values.
+   * - ``w_rst_n``
+     - ``w_ack`` is low and requests are ignored. An access that core has
+       already taken completes in core, and its acknowledge is discarded.
+     - The request is forwarded once the cfg half's reset synchronizer has
+       released (two ``w_clk`` edges) and the old acknowledge has dropped, and
+       completes normally.
+   * - ``s_laneN_rst_n``
+     - Normal. ``STATUS[8+N]`` reads 1 and ``EVENTS[N]`` is set.
+     - Normal. ``STATUS[8+N]`` reads 0 from two core cycles after the port
+       releases, and ``STATUS[0]`` stays 0 until the lanes are aligned again.
+
+A core reset that arrives while a handshake is open (after ``w_req`` rises and
+before ``w_ack`` falls) can leave that access performed once before the reset and
+once after it. The data returned is from one of the two. A write therefore holds
+after the reset although the reset cleared it once. ``w_rst_n`` is taken as a reset
+of the master's side of the handshake too: a request still held high after it is a
+new request.
+
+Each reset must be held at the port for at least four cycles of the slowest clock
+it reaches, with that clock running (eight core cycles for a lane reset).
+
+Lane reset and alignment
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+While core sees a lane reset, ``n_valid`` is low and the other lanes are not
+read. After the release, every lane searches again from its synchronized write
+pointer. ``n_valid`` rises with the first output word of the frame on which the
+lanes are released, and the first valid word always has ``n_frame`` high.
+
+After a fill flag with ``auto_realign`` clear, the lanes keep reading and
+``n_valid`` stays high. The host decides whether to write ``realign``.

@@ -1,0 +1,20 @@
+// Two-stage synchronizer for level signals and Gray-coded buses.
+module sync_2ff #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  (* keep *) logic [WIDTH-1:0] meta;
+  (* keep *) logic [WIDTH-1:0] stable;
+
+  always_ff @(posedge clk) begin
+    meta   <= d;
+    stable <= meta;
+  end
+
+  assign q = stable;
+
+endmodule

@@ -1,0 +1,31 @@
+// Behavioural model of the 128x64 one-read one-write register file, with the pins of its abstract.
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic [6:0]  raddr_in,
+  input  logic        ren_in,
+  output logic [63:0] rdata_out,
+  input  logic [6:0]  waddr_in,
+  input  logic        wen_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] mem [128];
+
+  // WRITE
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // READ
+  // A read on the edge of a write to the same word returns the old word. The output holds while ren_in is low.
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+endmodule
