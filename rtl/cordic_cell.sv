@@ -15,6 +15,7 @@ module cordic_cell #(
   input  logic                    circular,
   input  logic [1:0]              dir_mode,
   input  logic                    dir_in,      // next direction in external mode
+  input  logic                    rounding,    // round the shifted operand instead of truncating
   input  logic signed [WIDTH-1:0] x_in,
   input  logic signed [WIDTH-1:0] y_in,
   input  logic signed [25:0]      z_in,        // angles in 2^-26 turn, quotients in 2^-23
@@ -31,6 +32,8 @@ module cordic_cell #(
   localparam logic [1:0] DIR_VECTOR = 2'd0;   // drive y to zero
   localparam logic [1:0] DIR_ROTATE = 2'd1;   // drive z to zero
   localparam logic [1:0] DIR_NEGATE = 2'd2;   // drive z to zero, apply the opposite rotation
+
+  localparam int LEVELS = (WIDTH > 32) ? 6 : 5;   // prefix adder levels, for 17 to 64 bits
 
   typedef enum logic [1:0] {
     IDLE,
@@ -51,8 +54,6 @@ module cordic_cell #(
   logic y_enable;
   logic x_clk;
   logic y_clk;
-
-  localparam int LEVELS = $clog2(WIDTH);
 
   logic signed [WIDTH-1:0] x_next;
   logic signed [WIDTH-1:0] y_next;
@@ -127,14 +128,10 @@ module cordic_cell #(
   // DIRECTION
   // The direction is registered with the step it belongs to, from the values that the step
   // will see, so no select in the loop waits for a sign.
-  always_comb begin
-    case (dir_mode)
-      DIR_VECTOR: dir_next = y_next[WIDTH-1];
-      DIR_ROTATE: dir_next = ANGLE && !z_next[25];
-      DIR_NEGATE: dir_next = ANGLE && z_next[25];
-      default:    dir_next = dir_in;
-    endcase
-  end
+  assign dir_next = ((dir_mode == DIR_VECTOR) & y_next[WIDTH-1])
+                  | ((dir_mode == DIR_ROTATE) & ANGLE & !z_next[25])
+                  | ((dir_mode == DIR_NEGATE) & ANGLE & z_next[25])
+                  | ((dir_mode == 2'd3) & dir_in);
 
   // Linear mode leaves x alone, so its clock stops there.
   assign x_enable = load || gain_cycle || ((phase == MICRO) && (circular || !LINEAR));
@@ -194,8 +191,9 @@ module cordic_cell #(
         logic [3:0] step_coarse;   // one-hot shift by 0, 4, 8 or 12
         logic       step_sixteen;
         logic       step_invert;   // subtract the shifted operand
-        logic       step_invert_upper;
+        logic       step_invert_upper;   // second copy for the upper bits of a single slice
         logic       step_micro;
+        logic       step_round;
         logic       step_first;
         logic       step_second;
         logic       other_sign;
@@ -206,14 +204,15 @@ module cordic_cell #(
 
         // x adds the shifted y for dir = 0, y subtracts the shifted x.
         (* keep *) always_ff @(posedge step_clk) begin
-          step_fine    <= 4'b0001 << shift_next[1:0];
-          step_coarse  <= 4'b0001 << shift_next[3:2];
-          step_sixteen <= shift_next[4];
-          step_invert  <= (p == 0) ? dir_next : !dir_next;
+          step_fine         <= 4'b0001 << shift_next[1:0];
+          step_coarse       <= 4'b0001 << shift_next[3:2];
+          step_sixteen      <= shift_next[4];
+          step_invert       <= (p == 0) ? dir_next : !dir_next;
           step_invert_upper <= (p == 0) ? dir_next : !dir_next;
-          step_micro   <= (phase_next == MICRO);
-          step_first   <= GAIN && (phase_next == GAIN_FIRST);
-          step_second  <= GAIN && (phase_next == GAIN_SECOND);
+          step_micro        <= (phase_next == MICRO);
+          step_round        <= rounding;
+          step_first        <= GAIN && (phase_next == GAIN_FIRST);
+          step_second       <= GAIN && (phase_next == GAIN_SECOND);
         end
 
         // The other register's sign is kept here as well, for the fill of the shifter.
@@ -230,32 +229,30 @@ module cordic_cell #(
         // SHIFTER
         // Three levels of one-hot selects, which need no inverted copy. A single slice inverts
         // the operand ahead of the shifter, where the select fan-out hides it. Several slices
-        // invert their own bits after it, which keeps the fan-out of the inversion low.
+        // invert their own bits after it, which keeps the fan-out of the inversion low. A guard
+        // bit below the operand carries the first bit shifted out.
         localparam bit INVERT_FIRST = (SLICES == 1);
+        localparam int HALF         = WIDTH / 2;
 
         logic              fill;
         logic              pre_invert;
+        logic              pre_invert_upper;
         logic              post_invert;
-        logic [WIDTH+2:0]  fine_source;
-        logic [WIDTH+11:0] coarse_source;
-        logic [WIDTH+15:0] sixteen_source;
-        logic [WIDTH-1:0]  fine_shifted;
-        logic [WIDTH-1:0]  coarse_shifted;
-        logic [WIDTH-1:0]  aligned;
+        logic [WIDTH+3:0]  fine_source;
+        logic [WIDTH+12:0] coarse_source;
+        logic [WIDTH+16:0] sixteen_source;
+        logic [WIDTH:0]    fine_shifted;
+        logic [WIDTH:0]    coarse_shifted;
+        logic [WIDTH:0]    aligned;
         logic [WIDTH-1:0]  shifted;
-
-        // The inversion ahead of the shifter has a second copy for the upper half of the bits.
-        localparam int HALF = WIDTH / 2;
-
-        logic pre_invert_upper;
 
         assign pre_invert       = INVERT_FIRST && step_invert;
         assign pre_invert_upper = INVERT_FIRST && step_invert_upper;
         assign post_invert      = !INVERT_FIRST && step_invert;
         assign fill             = other_sign ^ pre_invert_upper;
-        assign fine_source      = {{4{fill}}, other[WIDTH-2:HALF] ^ {(WIDTH-1-HALF){pre_invert_upper}}, other[HALF-1:0] ^ {HALF{pre_invert}}};
+        assign fine_source      = {{4{fill}}, other[WIDTH-2:HALF] ^ {(WIDTH-1-HALF){pre_invert_upper}}, other[HALF-1:0] ^ {HALF{pre_invert}}, pre_invert};
 
-        for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_fine
+        for (genvar bit_index = 0; bit_index <= WIDTH; bit_index++) begin : g_fine
           assign fine_shifted[bit_index] = (step_fine[0] & fine_source[bit_index])
                                          | (step_fine[1] & fine_source[bit_index+1])
                                          | (step_fine[2] & fine_source[bit_index+2])
@@ -264,7 +261,7 @@ module cordic_cell #(
 
         assign coarse_source = {{12{fill}}, fine_shifted};
 
-        for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_coarse
+        for (genvar bit_index = 0; bit_index <= WIDTH; bit_index++) begin : g_coarse
           assign coarse_shifted[bit_index] = (step_coarse[0] & coarse_source[bit_index])
                                            | (step_coarse[1] & coarse_source[bit_index+4])
                                            | (step_coarse[2] & coarse_source[bit_index+8])
@@ -273,11 +270,11 @@ module cordic_cell #(
 
         assign sixteen_source = {{16{fill}}, coarse_shifted};
 
-        for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_sixteen
+        for (genvar bit_index = 0; bit_index <= WIDTH; bit_index++) begin : g_sixteen
           assign aligned[bit_index] = step_sixteen ? sixteen_source[bit_index+16] : sixteen_source[bit_index];
         end
 
-        assign shifted = aligned ^ {WIDTH{post_invert}};
+        assign shifted = aligned[WIDTH:1] ^ {WIDTH{post_invert}};
 
         // OPERANDS
         logic [WIDTH-1:0] own_quarter;
@@ -294,8 +291,11 @@ module cordic_cell #(
         assign extra[HIGH-1:LOW]  = ({(HIGH-LOW){step_first}} & own_sixty_fourth[HIGH-1:LOW])
                                   | ({(HIGH-LOW){step_second}} & own_two_thousandth[HIGH-1:LOW]);
 
+        // A rounded micro-rotation adds x + (y >>> shift) + guard or subtracts with
+        // x + ~(y >>> shift) + ~guard, so the inverted guard bit is its carry in. A truncated one
+        // carries in the inversion alone.
         if (slice == 0) begin : g_carry
-          assign carry_in = (step_micro & step_invert) | step_first | step_second;
+          assign carry_in = (step_micro & (step_round ? (aligned[0] ^ post_invert) : step_invert)) | step_first | step_second;
         end
 
         // The y copies run in every mode, so they give the direction.
@@ -398,8 +398,8 @@ module cordic_cell #(
       (* keep *) logic [25:0] z_generate [6];
       (* keep *) logic [25:0] z_propagate [6];
 
-      assign z_dir       = (dir_mode == DIR_VECTOR) ? !dir : z[25];
-      assign z_addend    = z_dir ? z_step : ~z_step;
+      assign z_dir          = (dir_mode == DIR_VECTOR) ? !dir : z[25];
+      assign z_addend       = z_dir ? z_step : ~z_step;
       assign z_generate[0]  = z & z_addend;
       assign z_propagate[0] = z ^ z_addend;
 

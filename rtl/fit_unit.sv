@@ -69,15 +69,15 @@ module fit_unit #(
   logic signed [FW-1:0] r33;
   logic signed [FW-1:0] z3;
 
-  assign r11 = FW'($signed(r_in[0*WIDTH +: WIDTH]));
-  assign r12 = FW'($signed(r_in[1*WIDTH +: WIDTH]));
-  assign r13 = FW'($signed(r_in[2*WIDTH +: WIDTH]));
-  assign z1  = FW'($signed(r_in[3*WIDTH +: WIDTH]));
-  assign r22 = FW'($signed(r_in[4*WIDTH +: WIDTH]));
-  assign r23 = FW'($signed(r_in[5*WIDTH +: WIDTH]));
-  assign z2  = FW'($signed(r_in[6*WIDTH +: WIDTH]));
-  assign r33 = FW'($signed(r_in[7*WIDTH +: WIDTH]));
-  assign z3  = FW'($signed(r_in[8*WIDTH +: WIDTH]));
+  assign r11 = FW'(signed'(r_in[0*WIDTH +: WIDTH]));
+  assign r12 = FW'(signed'(r_in[1*WIDTH +: WIDTH]));
+  assign r13 = FW'(signed'(r_in[2*WIDTH +: WIDTH]));
+  assign z1  = FW'(signed'(r_in[3*WIDTH +: WIDTH]));
+  assign r22 = FW'(signed'(r_in[4*WIDTH +: WIDTH]));
+  assign r23 = FW'(signed'(r_in[5*WIDTH +: WIDTH]));
+  assign z2  = FW'(signed'(r_in[6*WIDTH +: WIDTH]));
+  assign r33 = FW'(signed'(r_in[7*WIDTH +: WIDTH]));
+  assign z3  = FW'(signed'(r_in[8*WIDTH +: WIDTH]));
 
   // WORKING REGISTERS
   logic signed [25:0] q3;          // also the sum of amplitudes
@@ -332,7 +332,7 @@ module fit_unit #(
   end
 
   assign amplitude_sel = FW'({1'b0, amplitude_pick});
-  assign angle_sel     = FW'($signed(angle_pick));
+  assign angle_sel     = FW'(signed'(angle_pick));
 
   assign x_source[X_R11]        = r11;
   assign x_source[X_R12]        = r12;
@@ -346,7 +346,7 @@ module fit_unit #(
   assign x_source[X_AMPLITUDE4] = amplitude_sel <<< 2;
   assign x_source[X_ANGLE]      = angle_sel;
   assign x_source[X_Q2]         = FW'(q2);
-  assign x_source[X_PHASE]      = FW'($signed(phase_pick)) <<< 16;
+  assign x_source[X_PHASE]      = FW'(signed'(phase_pick)) <<< 16;
   assign x_source[X_CELL]       = cell_x;
 
   assign y_source[Y_Z1]         = z1;
@@ -357,8 +357,8 @@ module fit_unit #(
   assign y_source[Y_AMPLITUDE]  = amplitude_sel;
   assign y_source[Y_AMPLITUDE0] = FW'({1'b0, amplitude[0]});
   assign y_source[Y_Q3]         = FW'(q3);
-  assign y_source[Y_ANGLE0]     = FW'($signed(angle[0]));
-  assign y_source[Y_ANGLE1]     = FW'($signed(angle[1]));
+  assign y_source[Y_ANGLE0]     = FW'(signed'(angle[0]));
+  assign y_source[Y_ANGLE1]     = FW'(signed'(angle[1]));
   assign y_source[Y_ANGLE4]     = angle_sel <<< 2;
 
   assign z_source[Z_Q3]    = q3;
@@ -445,6 +445,7 @@ module fit_unit #(
     .circular    (cell_circular),
     .dir_mode    (cell_mode),
     .dir_in      (cell_dir_in),
+    .rounding    (1'b0),
     .x_in        (x_operand),
     .y_in        (y_operand),
     .z_in        (z_operand),

@@ -1,6 +1,6 @@
 // Kolinsky-CAL top: lane capture, deskew, correction, calibration and the register port.
 module kcal #(
-  parameter int SOLVER_CELLS = 9
+  parameter int SOLVER_CELLS = 3
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -85,6 +85,13 @@ module qr_array #(
     return 7;
   endfunction
 
+  // Columns 1 and 2 round their shifted operands. Truncation there shrinks R and biases the
+  // amplitude low, while rounding the sample column and the constant column, whose low bits
+  // are mostly zero, would bias the offset.
+  function automatic bit rounds(input int op);
+    return (op == 0) || (op == 1) || (op == 4);
+  endfunction
+
   function automatic bit has_out(input int op);
     return (op == 1) || (op == 2) || (op == 3) || (op == 5) || (op == 6);
   endfunction
@@ -94,7 +101,6 @@ module qr_array #(
   logic [1:0] slot;
   logic [9:0] period;
   logic [9:0] period_next;
-  logic       load;
   logic       load_next;
   logic       unload;
   logic [1:0] slot_next;
@@ -127,7 +133,6 @@ module qr_array #(
     end
   end
 
-  assign load        = running && (cycle == 5'd0);
   assign unload      = running && (cycle == LAST_CYCLE);
   assign load_next   = start || (unload && !done);
   assign slot_next   = (start || (slot == LAST_SLOT)) ? 2'd0 : slot + 2'd1;
@@ -283,6 +288,7 @@ module qr_array #(
       logic signed [WIDTH-1:0] x_in;
       logic signed [WIDTH-1:0] y_in;
       logic                    dir_in;
+      logic                    rounding;
 
       if (FOLDED) begin : g_folded
         logic [1:0]  cell_slot;
@@ -306,18 +312,21 @@ module qr_array #(
               y_in      = op_y[OP0];
               dir_in    = op_dir[OP0];
               vectoring = (OP0 == leader_of(OP0));
+              rounding  = rounds(OP0);
             end
             2'd1: begin
               x_in      = op_x[OP1];
               y_in      = op_y[OP1];
               dir_in    = op_dir[OP1];
               vectoring = (OP1 == leader_of(OP1));
+              rounding  = rounds(OP1);
             end
             default: begin
               x_in      = op_x[OP2];
               y_in      = op_y[OP2];
               dir_in    = op_dir[OP2];
               vectoring = (OP2 == leader_of(OP2));
+              rounding  = rounds(OP2);
             end
           endcase
         end
@@ -346,6 +355,7 @@ module qr_array #(
         assign y_in               = op_y[c];
         assign dir_in             = op_dir[c];
         assign vectoring          = (c == leader_of(c));
+        assign rounding           = rounds(c);
         assign direction_store[c] = '0;
       end
 
@@ -365,6 +375,7 @@ module qr_array #(
         .circular    (1'b1),
         .dir_mode    (vectoring ? 2'd0 : 2'd3),
         .dir_in      (dir_in),
+        .rounding    (rounding),
         .x_in        (x_in),
         .y_in        (y_in),
         .z_in        ('0),

@@ -42,14 +42,17 @@ module row_gen #(
   // PHASE OF SAMPLE 4m + lane
   // Both phases are registered ahead of the row, so the cell loads its angle straight from a
   // register.
-  // The lane changes long before its first row, so a local copy of it is enough.
+  // The lanes are solved in order and change long before their first row, so the start phase
+  // is cleared for lane 0 and advanced by one sample whenever the lane steps.
   always_ff @(posedge clk) begin
     lane_copy <= lane;
   end
 
   always_ff @(posedge clk) begin
-    if (!busy) begin
-      lane_phase <= (lane_copy[1] ? {phase_inc[22:0], 1'b0} : 24'd0) + (lane_copy[0] ? phase_inc : 24'd0);
+    if (lane == 2'd0) begin
+      lane_phase <= 24'd0;
+    end else if (lane != lane_copy) begin
+      lane_phase <= lane_phase + phase_inc;
     end
   end
 
@@ -106,6 +109,7 @@ module row_gen #(
     .circular    (1'b1),
     .dir_mode    (2'd1),
     .dir_in      (1'b0),
+    .rounding    (1'b0),
     .x_in        (START_XW),
     .y_in        ('0),
     .z_in        ({{2{row_phase[21]}}, row_phase[21:0], 2'b00}),

@@ -61,6 +61,7 @@ module sequencer #(
   logic                    row_start;
   logic                    row_first;
   logic                    row_busy;
+  logic                    row_ready;
   logic signed [WIDTH-1:0] row_cos;
   logic signed [WIDTH-1:0] row_sin;
   logic                    array_start;
@@ -106,7 +107,7 @@ module sequencer #(
           state <= FIRST_ROW;
         end
         FIRST_ROW: begin
-          if (!row_busy) begin
+          if (row_ready) begin
             state <= SOLVE;
             if (lane == 2'd0) begin
               counting <= 1'b1;
@@ -188,21 +189,26 @@ module sequencer #(
   assign busy = (state != IDLE);
 
   // SOLVE CYCLES
-  // The count is kept in bytes, each stepping when all bytes below it are full, which keeps
-  // the carry chains short.
-  logic clear_count;
+  // The count is kept in bytes, each stepping when all bytes below it are full. The full
+  // flags are kept, because synthesis otherwise chains the carry through all 32 bits.
+  logic       clear_count;
+  (* keep *) logic [2:0] byte_full;
 
-  assign clear_count = (state == FIRST_ROW) && !row_busy && (lane == 2'd0);
+  assign clear_count = (state == FIRST_ROW) && row_ready && (lane == 2'd0);
 
   genvar piece;
   generate
     for (piece = 0; piece < 4; piece++) begin : g_count
       logic step;
 
+      if (piece < 3) begin : g_full
+        assign byte_full[piece] = &solve_cycles[8*piece +: 8];
+      end
+
       if (piece == 0) begin : g_lowest
         assign step = counting;
       end else begin : g_upper
-        assign step = counting && (&solve_cycles[8*piece-1:0]);
+        assign step = counting && (&byte_full[piece-1:0]);
       end
 
       always_ff @(posedge clk) begin
@@ -255,7 +261,16 @@ module sequencer #(
     .busy      (row_busy)
   );
 
-  assign array_start = (state == FIRST_ROW) && !row_busy;
+  // The array starts one cycle after the first row is ready, from a registered flag.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_ready <= 1'b0;
+    end else begin
+      row_ready <= !row_busy && !row_start;
+    end
+  end
+
+  assign array_start = (state == FIRST_ROW) && row_ready;
 
   qr_array #(
     .SOLVER_CELLS (SOLVER_CELLS),
