@@ -1,6 +1,6 @@
 # DESIGN
 DESIGN ?= kcal
-SOLVER_CELLS ?= 9
+SOLVER_CELLS ?= 3
 FLOW_DIR ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SYNTH_UNITS ?= lane_rx deskew slot_correct swap_ctrl sequencer capture qr_array row_gen fit_unit estimator \

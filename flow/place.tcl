@@ -9,15 +9,140 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# GLOBAL PLACEMENT
-# Port buffers first, so that each port has one driver next to its pin.
+# PORT BUFFERS
+# buffer_ports and repair_design skip a net that case analysis holds, so
+# test_mode is released while they run. Otherwise its 60 fF of wire from the
+# east edge to the reset synchronizers is left on the port, and its slew
+# spreads through the synchronizers' bypass gates into every reset net.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG* DHLx* DLLx*}
+unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+set_case_analysis 0 [get_ports test_mode]
+
+# GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+
+# SCAN ENABLE TREE
+# scan_en reaches about 10,000 SE pins of scan flops and clock gates, and
+# timing-driven placement leaves it a slew-driven tree up to seven buffers
+# deep. That tree is removed. The SE pins of each clock domain are split by
+# recursive bisection into compact groups, each driven by a buffer at its
+# centroid, and the buffers are grouped again until one root is left. The
+# register port's SE pins are timed on core_clk across the 700 ps crossing
+# bound, 230 um from the port, so their groups hang on a repeater chain
+# straight from the port buffer.
+proc scan_enable_net {} {
+  set port_net [[ord::get_db_block] findNet scan_en]
+  set port_buffer [[lindex [$port_net getITerms] 0] getInst]
+  return [get_nets [[[$port_buffer findITerm Y] getNet] getName]]
+}
+
+proc buffers_below {net} {
+  set found {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+      lappend found [get_full_name $cell]
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      lappend found {*}[buffers_below [get_nets -of_objects $output]]
+    }
+  }
+  return $found
+}
+
+proc pin_location {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list $pin [expr {$x / $::dbu}] [expr {$y / $::dbu}]]
+}
+
+proc pin_groups {pins limit} {
+  if {[llength $pins] <= $limit} {
+    return [list $pins]
+  }
+  set xs [lsort -real [lmap pin $pins {lindex $pin 1}]]
+  set ys [lsort -real [lmap pin $pins {lindex $pin 2}]]
+  set axis 1
+  if {[lindex $ys end] - [lindex $ys 0] > [lindex $xs end] - [lindex $xs 0]} {
+    set axis 2
+  }
+  set sorted [lsort -real -index $axis $pins]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [pin_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [pin_groups [lrange $sorted $half end] $limit]]
+}
+
+proc build_tree {net pins name levels depth} {
+  set level 0
+  while {[llength $pins] > 1 && $level < $depth} {
+    lassign [lindex $levels [expr {min($level, [llength $levels] - 1)}]] limit cell
+    set inputs {}
+    foreach group [pin_groups $pins $limit] {
+      set x [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 2}]] / [llength $group]}]
+      set loads [lmap pin $group {lindex $pin 0}]
+      insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location [list $x $y] \
+        -buffer_name ${name}_$level -net_name ${name}_$level
+      set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] \
+        -filter "direction == output"]]
+      lappend inputs [list [get_pins -of_objects $buffer -filter "direction == input"] $x $y]
+    }
+    puts "scan enable $name level $level: [llength $inputs] $cell"
+    set pins $inputs
+    incr level
+  }
+  return $pins
+}
+
+proc build_chain {net pins name cell spacing} {
+  set start [pin_location [get_pins -of_objects $net -filter "direction == output"]]
+  set x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / [llength $pins]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 2}]] / [llength $pins]}]
+  set dx [expr {$x - [lindex $start 1]}]
+  set dy [expr {$y - [lindex $start 2]}]
+  set count [expr {max(1, int(ceil(hypot($dx, $dy) / $spacing)))}]
+  set loads [lmap pin $pins {lindex $pin 0}]
+  for {set step 1} {$step <= $count} {incr step} {
+    set fraction [expr {double($step) / $count}]
+    set location [list [expr {[lindex $start 1] + $fraction * $dx}] [expr {[lindex $start 2] + $fraction * $dy}]]
+    insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location $location \
+      -buffer_name $name -net_name $name
+    set net [get_nets -of_objects [lindex $loads 0]]
+  }
+  puts "scan enable $name: $count $cell"
+}
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set placed_tree [buffers_below [scan_enable_net]]
+if {[llength $placed_tree] > 0} {
+  remove_buffers {*}$placed_tree
+}
+set scan_enable [scan_enable_net]
+set domains [dict create]
+foreach pin [get_pins -of_objects $scan_enable -filter "direction == input"] {
+  set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
+  set clock [get_name [lindex [get_property [lindex $clock_pin 0] clocks] 0]]
+  dict lappend domains $clock [pin_location $pin]
+}
+set levels {{16 BUFx4f_ASAP7_75t_L} {12 BUFx6f_ASAP7_75t_L} {8 BUFx12f_ASAP7_75t_L} {8 BUFx16f_ASAP7_75t_L}}
+set roots {}
+dict for {clock pins} $domains {
+  if {$clock ne "cfg_clk"} {
+    lappend roots {*}[build_tree $scan_enable $pins scan_enable_$clock $levels 10]
+  }
+}
+set port_buffer [pin_location [get_pins -of_objects $scan_enable -filter "direction == output"]]
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net $scan_enable -load_pins [lmap pin $roots {lindex $pin 0}] \
+  -location [lrange $port_buffer 1 2] -buffer_name scan_enable_trunk -net_name scan_enable_trunk
+build_chain $scan_enable [dict get $domains cfg_clk] scan_enable_cfg_clk BUFx16f_ASAP7_75t_L 75.0
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
+
+# SETUP REPAIR
+repair_timing -setup -repair_tns 100 -verbose
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -33,7 +158,17 @@ report_wns -digits 1 >> $reports_dir/summary.txt
 report_worst_slack -max -digits 1 >> $reports_dir/summary.txt
 report_worst_slack -min -digits 1 >> $reports_dir/summary.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports_dir/summary.txt
-report_design_area >> $reports_dir/summary.txt
+with_output_to_variable area {report_design_area}
+set vt_counts [dict create L 0 R 0 SL 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
+    dict incr vt_counts $vt
+  }
+}
+set summary [open $reports_dir/summary.txt a]
+puts $summary $area
+puts $summary "cells by Vt: $vt_counts"
+close $summary
 check_setup -verbose > $reports_dir/check_setup.txt
 
 # Worst paths of each class, found by instance name and macro master.
@@ -59,8 +194,6 @@ proc cells_of {pattern} {
 }
 set tables [get_cells -filter "ref_name == fakeregfile_128x64"]
 set records [get_cells -filter "ref_name == fakeram7_128x64"]
-# Register-launched classes, with the scan enable tree apart: scan_en fans
-# out to every scan flop and gets its own tree after placement.
 set registers [all_registers]
 proc registers_of {clocks} {
   return [all_registers -clock [get_clocks $clocks]]

@@ -52,7 +52,7 @@ negative: | rumur-tool $(BUILD)
 	  fi; \
 	}; \
 	check cfg_no_discard cfg_handshake.m 's/DISCARD_ON_LOW: true;/DISCARD_ON_LOW: false;/' 'acknowledge taken for another request'; \
-	check cfg_no_guard cfg_handshake.m 's/CORE_GUARD: 24;/CORE_GUARD: 16;/' 'response captured while the core writes it'; \
+	check cfg_no_guard cfg_handshake.m 's/CORE_GUARD: 31;/CORE_GUARD: 16;/' 'response captured while the core writes it'; \
 	check lane_no_flush lane_align.m 's/RESTART_FLUSH: true;/RESTART_FLUSH: false;/' 'fill at release out of range'; \
 	check lane_short_reset lane_align.m 's/RST_MIN: 8;/RST_MIN: 1;/' 'read pointer loaded from a pointer older'; \
 	check lane_frame_4 lane_align.m 's/^  F: 8;/  F: 4;/; s/KMOD: 16;/KMOD: 8;/' 'lanes released on different frames'

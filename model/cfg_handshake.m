@@ -4,13 +4,14 @@ const
   CORE_MIN: 8;         -- core edges between two cfg edges (1.0625 GHz against 125 MHz)
   CORE_MAX: 9;
   RESET_EDGES: 2;      -- a reset synchronizer holds its domain for two edges after release
-  CORE_GUARD: 24;      -- core edges after a core reset before a request is taken
+  CORE_GUARD: 31;      -- core edges after a core reset before a request is taken (a 5-bit wake counter)
   DISCARD_ON_LOW: true; -- the core drops the acknowledge of an access during which the request fell
+  FORWARD_ON_LOW: true; -- the cfg half forwards a request only while it sees the core acknowledge low
 
 type
   tag_t: 0..TAGS-1;
   master_t: enum { M_IDLE, M_REQ, M_DROP };
-  cfg_t: enum { C_IDLE, C_REQ, C_ACK, C_DROP };
+  cfg_t: enum { C_IDLE, C_REQ, C_ACK };
   core_t: enum { K_IDLE, K_BUSY, K_ACK };
 
 -- One rule is one clock edge of one domain, one step of the master, or a reset
@@ -179,7 +180,7 @@ begin
     req_moved := false;
     switch c_state
     case C_IDLE:
-      if w_req & !ack_s2 then
+      if w_req & (!ack_s2 | !FORWARD_ON_LOW) then
         bundle := m_tag;
         bundle_age := 0;
         req_out := true;
@@ -192,16 +193,12 @@ begin
         assert (!isundefined(resp) & resp = bundle) "acknowledge taken for another request";
         w_rdata := resp;
         w_ack := true;
+        req_out := false;
+        req_moved := true;
         c_state := C_ACK;
       end;
     case C_ACK:
       if !w_req then
-        req_out := false;
-        req_moved := true;
-        c_state := C_DROP;
-      end;
-    case C_DROP:
-      if !ack_s2 then
         w_ack := false;
         undefine w_rdata;
         c_state := C_IDLE;
@@ -340,7 +337,7 @@ end;
 
 -- PROPERTIES
 invariant "acknowledge only with a request open"
-  w_ack -> (m_state != M_IDLE | c_state = C_DROP | c_in_reset);
+  w_ack -> (m_state != M_IDLE | c_in_reset);
 
 liveness "a request can be acknowledged"
   !quiet | m_state = M_DROP;

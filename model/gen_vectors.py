@@ -20,10 +20,13 @@ TABLE_BASE = 16
 SAMPLE_BASE = TABLE_BASE + model.SLOTS * model.TABLE_SEGMENTS
 
 # CALIBRATION LAYOUT
-# 0 phase_inc, 1 trim_scale, 2 settle cycles, 8 + L offset, 12 + L gain, 16 + L phase,
-# 20 + L amplitude, 24 + L trim, 32 + 64 L + i tone sample i of lane L (period 64 lane samples).
+# 0 phase_inc, 1 trim_scale, 2 settle cycles, 3 tone form (0 table, 1 formula), 8 + L offset,
+# 12 + L gain, 16 + L phase, 20 + L amplitude, 24 + L trim (expected results),
+# 32 + 64 L + i tone sample i of lane L (period 64 lane samples) for the table form, and for the
+# formula form 4 + L offset and 28 + L amplitude in 1/256 LSB, 288 + L phase in 2^-32 turns.
 TONE_PERIOD = 64
 TONE_BASE = 32
+TONE_PHASE = TONE_BASE + 4 * TONE_PERIOD
 
 
 def write_words(name, words):
@@ -114,7 +117,7 @@ def tone_case(seed, k, amplitude, trim_scale, settle):
                for lane in range(model.LANES)]
     results = model.calibration_results(records, phase_inc, trim_scale)
 
-    words = [0] * (TONE_BASE + model.LANES * TONE_PERIOD)
+    words = [0] * (TONE_PHASE + model.LANES)
     words[0] = phase_inc
     words[1] = trim_scale & 0xFFFF
     words[2] = settle
@@ -129,6 +132,48 @@ def tone_case(seed, k, amplitude, trim_scale, settle):
     return words, results
 
 
+def formula_tone_case(seed, phase_inc, amplitude, trim_scale, settle):
+    """A tone near the specified limits whose phase step has low bits set, so it does not repeat.
+
+    The capture window is not known in advance. Its start moves the results by at most one unit,
+    far inside the tolerances, so the expected values are taken from a window at sample 0.
+    Lane L gives x(n) = offset_L + amplitude_L cos(2 pi (phase_inc n / 2^24 + phase_L)), where phase_L
+    holds the common start and the lane's skew.
+    """
+    rng = random.Random(seed)
+    offsets = [round(256 * rng.choice([-1, 1]) * rng.uniform(55, 62)) for _ in range(model.LANES)]
+    amplitudes = [round(256 * amplitude * (1.0 + rng.choice([-1, 1]) * rng.uniform(0.03, 0.045)))
+                  for _ in range(model.LANES)]
+    start = rng.getrandbits(32)
+    skews = [rng.choice([-1, 1]) * rng.uniform(0.035, 0.045) for _ in range(model.LANES)]
+    phases = [(start + round(2.0 ** 32 * phase_inc * skew / 2.0 ** 24)) % (1 << 32) for skew in skews]
+
+    def sample(n, lane):
+        turn = ((phase_inc * n) % (1 << 24)) / float(1 << 24) + phases[lane] / 2.0 ** 32
+        value = offsets[lane] / 256.0 + amplitudes[lane] / 256.0 * math.cos(2.0 * math.pi * turn)
+        return max(-2048, min(2047, model.round_half_up(value)))
+
+    records = [[sample(4 * m + lane, lane) for m in range(model.RECORD_SAMPLES)]
+               for lane in range(model.LANES)]
+    results = model.calibration_results(records, phase_inc, trim_scale)
+
+    words = [0] * (TONE_PHASE + model.LANES)
+    words[0] = phase_inc
+    words[1] = trim_scale & 0xFFFF
+    words[2] = settle
+    words[3] = 1
+    for lane in range(model.LANES):
+        words[4 + lane] = offsets[lane] & 0xFFFFFFFF
+        words[28 + lane] = amplitudes[lane]
+        words[TONE_PHASE + lane] = phases[lane]
+        words[8 + lane] = results[lane]["offset"] & 0xFFFF
+        words[12 + lane] = results[lane]["gain"] & 0xFFFF
+        words[16 + lane] = results[lane]["phase"] & 0xFFFF
+        words[20 + lane] = results[lane]["amplitude"] & 0xFFFF
+        words[24 + lane] = results[lane]["trim"] & 0x3FF
+    return words, results
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     words, saturated = correction_case(11)
@@ -137,10 +182,14 @@ def main():
 
     for name, seed, k, amplitude, trim_scale, settle in (
             ("calibration_1.hex", 21, 29, 1500.0, -1130, 256),
-            ("calibration_2.hex", 22, 45, 1250.0, 900, 400)):
+            ("calibration_2.hex", 22, 45, 1050.0, 900, 400)):
         words, results = tone_case(seed, k, amplitude, trim_scale, settle)
         path = write_words(name, words)
         print("%s: %s" % (path, results))
+
+    words, results = formula_tone_case(23, 876229, 1810.0, -2500, 300)
+    path = write_words("calibration_3.hex", words)
+    print("%s: %s" % (path, results))
 
 
 if __name__ == "__main__":

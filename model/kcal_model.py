@@ -79,7 +79,7 @@ class CoefficientBank:
     def write_shadow(self, field, lane, value):
         self.shadow[field][lane] = value
 
-    def estimator_block(self, lane, offset_step, gain_step, trim_step):
+    def estimator_write(self, lane, offset_step, gain_step, trim_step):
         """Shadow = active + step; request a swap only when a step is non-zero."""
         self.shadow["offset"][lane] = wrap(self.active["offset"][lane] + offset_step, 16)
         self.shadow["gain"][lane] = (self.active["gain"][lane] + gain_step) & 0xFFFF
@@ -224,25 +224,21 @@ def trim_from_phase(phase, trim_scale):
 # BACKGROUND ESTIMATOR
 
 def estimator_block(stream, lane, block_log2):
-    """mean, mag and corr of one lane over a block.
+    """mean, mag and corr of one lane over a block, each sum shifted right by block_log2.
 
-    stream is a list of consecutive corrected ADC samples y[n] (n mod 4 = lane for the lane's
-    own), long enough to hold 2^block_log2 lane samples and one neighbour on each side.
-    Returns the three sums shifted right by block_log2.
+    stream[1:-1] holds 4 * 2^block_log2 consecutive corrected ADC samples, the first from lane 0,
+    and stream[0] and stream[-1] are the neighbours just outside the block.
     """
     total = 0
     magnitude = 0
     correlation = 0
-    count = 0
-    n = lane if lane > 0 else LANES
-    while count < (1 << block_log2):
+    for m in range(1 << block_log2):
+        n = 1 + lane + LANES * m
         y = stream[n]
         total += y
         magnitude += abs(y)
         sign = (y > 0) - (y < 0)
         correlation += sign * (stream[n + 1] - stream[n - 1])
-        count += 1
-        n += LANES
     return total >> block_log2, magnitude >> block_log2, correlation >> block_log2
 
 

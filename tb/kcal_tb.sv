@@ -3,7 +3,6 @@
 module kcal_tb;
 
   // PARAMETERS
-  localparam real LANE_PERIOD   = 1.882352;
   localparam real CFG_PERIOD    = 8.0;
   localparam real LAUNCH_DELAY  = 0.45;      // lane data changes this long after the lane edge
   localparam int  HIST          = 1024;      // lane words kept per lane
@@ -17,6 +16,7 @@ module kcal_tb;
   localparam int  STIM_CALTONE  = 2;
   localparam int  STIM_MULTITONE = 3;
   localparam int  TONES         = 16;
+  localparam int  EXPECTED_SOLVER_CELLS = 3;  // the design's default build
   localparam int  CORRECTION_SAMPLES = 512;
   localparam int  CORRECTION_TABLE   = 16;
   localparam int  CORRECTION_DATA    = 1040;
@@ -118,11 +118,11 @@ module kcal_tb;
   string  test_name = "";
   int     seed = 1;
   real    core_period = 0.941176;
+  real    lane_period = 1.882352;      // twice the core period
   int     fail_count = 0;
   real    last_access_end = -1.0;
   longint core_cycle = 0;
   longint cfg_cycle = 0;
-  bit     cfg_ack_seen_in_reset = 1'b0;
 
   // LANE STATE
   real    lane_delay [4];            // lead of each lane's word 0 after the epoch start
@@ -138,6 +138,8 @@ module kcal_tb;
   int     stim_high = 2047;
   int     stim_bias [4];
   bit     tone_seen [4];
+  longint tone_clean_cycle = 64'h7FFFFFFFFFFFFFFF;
+  longint tone_guard = 0;              // core cycles from tone on until the lanes carry a clean tone
 
   logic [47:0] hist_data [4][HIST];
   longint      hist_word [4][HIST];
@@ -146,7 +148,7 @@ module kcal_tb;
 
   // VECTORS
   logic [63:0] correction_vec [0:CORRECTION_DATA + 4 * CORRECTION_SAMPLES - 1];
-  logic [63:0] calibration_vec [0:32 + 4 * 64 - 1];
+  logic [63:0] calibration_vec [0:32 + 4 * 64 + 4 - 1];
 
   // MULTITONE STIMULUS
   real    tone_bin [TONES];
@@ -197,7 +199,6 @@ module kcal_tb;
   longint frames_skipped = 0;
   bit     prev_valid = 1'b0;
   real    last_core_edge = 0.0;
-  longint valid_rise_cycle = 0;
   longint valid_fall_cycle = 0;
   int     valid_drops = 0;
 
@@ -210,7 +211,6 @@ module kcal_tb;
   int     decode_step_gain = 0;
   bit     decode_free = 1'b1;
   int     decode_half_flips = 0;
-  longint decode_half_flip_cycle = 0;
   longint decode_table_request = -1;
   int     decode_commits = 0;
   int     decode_history [4][2][4];  // lane, field, last four distinct values
@@ -343,15 +343,17 @@ module kcal_tb;
         x = sext12(correction_vec[CORRECTION_DATA + CORRECTION_SAMPLES * n + int'(m % CORRECTION_SAMPLES)][11:0]);
       end
       STIM_CALTONE: begin
-        if (tone_seen[n]) x = sext12(calibration_vec[32 + 64 * n + int'(m % 64)][11:0]);
-        else x = $urandom_range(1200) - 600;
+        x = calibration_sample(n, m);
+        // the tone needs its settle time before it is clean, so early samples carry a disturbance
+        if (tone_seen[n] && core_cycle < tone_clean_cycle) x = x / 2 + 300;
+        else if (!tone_seen[n]) x = $urandom_range(1200) - 600;
       end
       STIM_MULTITONE: begin
         adc = int'((4 * m + n) % tone_period);
         t = real'(adc) + inject_skew[n] + real'(sext10(lane_trim[n])) * trim_lsb;
         value = 0.0;
         for (int k = 0; k < TONES; k++) begin
-          value += tone_amplitude * $cos(2.0 * 3.14159265358979 * tone_bin[k] * t / real'(tone_period) + tone_phase[k]);
+          value += tone_amplitude * $cos(2.0 * 3.141592653589793 * tone_bin[k] * t / real'(tone_period) + tone_phase[k]);
         end
         value = inject_offset[n] + inject_gain[n] * value;
         x = int'($floor(value + 0.5));
@@ -365,6 +367,24 @@ module kcal_tb;
       end
     endcase
     return x[11:0];
+  endfunction
+
+  // Lane sample m of lane n from the calibration case, as a table or as the tone formula.
+  function automatic int calibration_sample(input int n, input longint m);
+    longint adc;
+    real turn;
+    real value;
+    int x;
+    if (calibration_vec[3][0] !== 1'b1) return sext12(calibration_vec[32 + 64 * n + int'(m % 64)][11:0]);
+    adc = 4 * m + n;
+    turn = real'((longint'(calibration_vec[0][23:0]) * adc) % (64'd1 << 24)) / 16777216.0
+         + real'(calibration_vec[32 + 4 * 64 + n][31:0]) / 4294967296.0;
+    value = real'($signed(calibration_vec[4 + n][31:0])) / 256.0
+          + real'(calibration_vec[28 + n][31:0]) / 256.0 * $cos(2.0 * 3.141592653589793 * turn);
+    x = int'($floor(value + 0.5));
+    if (x > 2047) x = 2047;
+    if (x < -2048) x = -2048;
+    return x;
   endfunction
 
   function automatic int sext10(input logic [9:0] value);
@@ -385,8 +405,12 @@ module kcal_tb;
       word = 0;
       t_edge = epoch_time + lane_delay[n];
       while (lanes_run && lane_epoch[n] == epoch) begin
-        if (t_edge - LANE_PERIOD > $realtime) #(t_edge - LANE_PERIOD - $realtime);
-        if (tone_en !== tone_seen[n]) tone_seen[n] = (tone_en === 1'b1);
+        if (t_edge - lane_period > $realtime) #(t_edge - lane_period - $realtime);
+        if (tone_en !== tone_seen[n]) begin
+          tone_seen[n] = (tone_en === 1'b1);
+          if (tone_seen[n] && core_cycle + tone_guard < tone_clean_cycle) tone_clean_cycle = core_cycle + tone_guard;
+          if (!tone_seen[n]) tone_clean_cycle = 64'h7FFFFFFFFFFFFFFF;
+        end
         for (int j = 0; j < 4; j++) data[12 * j +: 12] = stimulus_sample(n, word, j);
         slot = int'(word % HIST);
         hist_data[n][slot] = data;
@@ -397,12 +421,12 @@ module kcal_tb;
         lane_data[n] = data;
         lane_frame[n] = (word % (64'd1 << frame_log2)) == 0;
         lane_next_word[n] = word + 1;
-        if (t_edge - LANE_PERIOD / 2.0 > $realtime) #(t_edge - LANE_PERIOD / 2.0 - $realtime);
+        if (t_edge - lane_period / 2.0 > $realtime) #(t_edge - lane_period / 2.0 - $realtime);
         lane_clk[n] = 1'b0;
         if (t_edge > $realtime) #(t_edge - $realtime);
         lane_clk[n] = 1'b1;
         word++;
-        t_edge = t_edge + LANE_PERIOD * (1.0 + lane_drift[n]);
+        t_edge = t_edge + lane_period * (1.0 + lane_drift[n]);
       end
     end
   endtask
@@ -410,7 +434,7 @@ module kcal_tb;
   // The data for the next edge changes LAUNCH_DELAY after the previous edge.
   function automatic real launch_wait(input real t_edge);
     real target;
-    target = t_edge - LANE_PERIOD + LAUNCH_DELAY;
+    target = t_edge - lane_period + LAUNCH_DELAY;
     if (target > $realtime) return target - $realtime;
     return 0.0;
   endfunction
@@ -547,13 +571,30 @@ module kcal_tb;
     set_deadline[to] = set_deadline[from];
   endtask
 
+  // The three fields go out in a random order, so a write that leaks into another field shows.
   task automatic write_shadow(input int lane, input int offset, input int gain, input int trim);
-    reg_write(A_SHADOW + 16'(4 * lane), 32'(offset & 16'hFFFF));
-    reg_write(A_SHADOW + 16'(4 * lane + 1), 32'(gain & 16'hFFFF));
-    reg_write(A_SHADOW + 16'(4 * lane + 2), 32'(trim & 10'h3FF));
+    int first;
+    first = int'($urandom_range(2));
+    for (int i = 0; i < 3; i++) begin
+      case ((first + i) % 3)
+        0: reg_write(A_SHADOW + 16'(4 * lane), 32'(offset & 16'hFFFF));
+        1: reg_write(A_SHADOW + 16'(4 * lane + 1), 32'(gain & 16'hFFFF));
+        default: reg_write(A_SHADOW + 16'(4 * lane + 2), 32'(trim & 10'h3FF));
+      endcase
+    end
     shadow_offset[lane] = sext16(16'(offset));
     shadow_gain[lane] = gain & 32'hFFFF;
     shadow_trim[lane] = sext10(10'(trim));
+  endtask
+
+  // Shadow writes alone must leave the active set and the trims where they are.
+  task automatic check_active_is_current(input string what);
+    int k;
+    k = set_count - 1;
+    for (int l = 0; l < 4; l++) begin
+      reg_expect(A_ACTIVE + 16'(4 * l), 32'(set_offset[k][l] & 16'hFFFF), 32'hFFFFFFFF, $sformatf("%s ACTIVE_OFFSET %0d before the swap", what, l));
+      reg_expect(A_ACTIVE + 16'(4 * l + 1), 32'(set_gain[k][l] & 16'hFFFF), 32'hFFFFFFFF, $sformatf("%s ACTIVE_GAIN %0d before the swap", what, l));
+    end
   endtask
 
   task automatic coef_swap();
@@ -769,6 +810,38 @@ module kcal_tb;
     end
   endtask
 
+  function automatic bit lane_fits(input int lane, input int count, input bit inl, input int half,
+                                   input int offset, input int gain);
+    for (int i = 0; i < count; i++) begin
+      for (int s = lane; s < 8; s += 4) begin
+        if (inl && !table_ready(half, s, frame_x[i][s])) return 1'b0;
+        if (correct(frame_x[i][s], offset, gain, inl, table_for(half, s, frame_x[i][s])) != frame_y[i][s]) return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // The previous set, or one step from it, is tried first, because a short frame can fit several sets.
+  function automatic bit decode_near(input int lane, input int count, input bit inl, input int half,
+                                     output int offset_o, output int gain_o);
+    if (lane_fits(lane, count, inl, half, decode_offset[lane], decode_gain[lane])) begin
+      offset_o = decode_offset[lane];
+      gain_o = decode_gain[lane];
+      return 1'b1;
+    end
+    for (int a = -1; a <= 1; a++) begin
+      for (int b = -1; b <= 1; b++) begin
+        if (lane_fits(lane, count, inl, half, decode_offset[lane] + a * decode_step_offset,
+                      decode_gain[lane] + b * decode_step_gain)) begin
+          offset_o = decode_offset[lane] + a * decode_step_offset;
+          gain_o = decode_gain[lane] + b * decode_step_gain;
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Find offset and gain of one lane that explain every sample of the frame, for one table half.
   function automatic bit decode_lane(input int lane, input int count, input bit inl, input int half,
                                      output int offset_o, output int gain_o);
@@ -776,7 +849,6 @@ module kcal_tb;
     int lo_x, hi_x;
     int p_lo, p_hi;
     int y;
-    int p;
     real g_est;
     int g0;
     int off_lo;
@@ -854,7 +926,9 @@ module kcal_tb;
       half = (c == 0) ? decode_half : decode_half ^ 1;
       lane_ok = 1'b1;
       for (int l = 0; l < 4 && lane_ok; l++) begin
-        lane_ok = decode_lane(l, count, ctrl_inl, half, offsets[l], gains[l]);
+        lane_ok = 1'b0;
+        if (decode_known && !decode_free && !decode_resync) lane_ok = decode_near(l, count, ctrl_inl, half, offsets[l], gains[l]);
+        if (!lane_ok) lane_ok = decode_lane(l, count, ctrl_inl, half, offsets[l], gains[l]);
       end
       if (lane_ok) begin
         found = 1'b1;
@@ -872,7 +946,6 @@ module kcal_tb;
         fail($sformatf("table half changed to %0d at output word %0d without a table swap", half_used, first_index));
       end
       decode_half_flips++;
-      decode_half_flip_cycle = first_cycle;
       decode_table_request = -1;
       decode_half = half_used;
     end
@@ -927,7 +1000,6 @@ module kcal_tb;
       if (n_valid === 1'b1 && n_frame !== 1'b0 && n_frame !== 1'b1) fail("n_frame unknown with n_valid high");
       if (n_valid === 1'b1) begin
         valid_words++;
-        if (!prev_valid) valid_rise_cycle = core_cycle;
         if (^n_data === 1'bx) fail("n_data unknown with n_valid high");
         if (n_frame === 1'b1) begin
           word = frame_for_launch(last_core_edge);
@@ -1016,7 +1088,7 @@ module kcal_tb;
   task automatic choose_lanes(input real spread, input real drift);
     real low;
     for (int l = 0; l < 4; l++) begin
-      lane_delay[l] = real'($urandom_range(100000)) / 100000.0 * spread * LANE_PERIOD;
+      lane_delay[l] = real'($urandom_range(100000)) / 100000.0 * spread * lane_period;
       lane_drift[l] = (real'($urandom_range(200000)) / 100000.0 - 1.0) * drift;
     end
     // the earliest lane sets the common reference
@@ -1027,7 +1099,7 @@ module kcal_tb;
 
   task automatic restart_lanes();
     lanes_run = 1'b0;
-    #(3.0 * LANE_PERIOD);
+    #(3.0 * lane_period);
     for (int l = 0; l < 4; l++) begin
       lane_next_word[l] = 0;
       tone_seen[l] = 1'b0;
@@ -1252,6 +1324,7 @@ module kcal_tb;
     // random sets on top of the same table, saturation included
     for (int round = 0; round < 4; round++) begin
       random_shadow(20000, 0, 65535, 511);
+      check_active_is_current($sformatf("correction round %0d", round));
       coef_swap();
       wait_frames(10);
       check_active_matches_shadow($sformatf("correction round %0d", round));
@@ -1471,7 +1544,7 @@ module kcal_tb;
     reg_expect(A_BG_STEP, 32'h00010101, 32'hFFFFFFFF, "BG_STEP reset");
     reg_expect(A_BG_DEAD, 32'd16, 32'hFFFFFFFF, "BG_DEAD reset");
     reg_expect(A_SOLVE_CYCLES, 32'd0, 32'hFFFFFFFF, "SOLVE_CYCLES reset");
-    reg_expect(A_SOLVER_CELLS, 32'd9, 32'hFFFFFFFF, "SOLVER_CELLS");
+    reg_expect(A_SOLVER_CELLS, 32'(EXPECTED_SOLVER_CELLS), 32'hFFFFFFFF, "SOLVER_CELLS");
     reg_expect(A_COMMAND, 32'd0, 32'hFFFFFFFF, "COMMAND read");
     reg_read(A_FILL, data);
     for (int l = 0; l < 4; l++) begin
@@ -1510,6 +1583,13 @@ module kcal_tb;
       for (int i = 0; i < 12; i++) reg_expect(rw_addr[i], rw_value[i] & rw_mask[i], 32'hFFFFFFFF, "read back");
     end
 
+    for (int l = 0; l < 4; l++) begin
+      reg_expect(A_ACTIVE + 16'(4 * l), 32'd0, 32'hFFFFFFFF, "ACTIVE_OFFSET after shadow writes without a swap");
+      reg_expect(A_ACTIVE + 16'(4 * l + 1), 32'd16384, 32'hFFFFFFFF, "ACTIVE_GAIN after shadow writes without a swap");
+      reg_expect(A_ACTIVE + 16'(4 * l + 2), 32'd0, 32'hFFFFFFFF, "ACTIVE_TRIM after shadow writes without a swap");
+      if (lane_trim[l] !== 10'd0) fail($sformatf("s_lane%0d_trim moved without a swap", l));
+    end
+
     // CTRL fields and clamping
     for (int v = 0; v < 16; v++) begin
       int flog;
@@ -1542,7 +1622,7 @@ module kcal_tb;
     ro_addr[9] = A_EST + 16'hE;
     for (int i = 0; i < 10; i++) expect_error(1'b1, ro_addr[i], "write to a read-only register");
     reg_expect(A_ID, 32'h4B430100, 32'hFFFFFFFF, "ID after write attempts");
-    reg_expect(A_SOLVER_CELLS, 32'd9, 32'hFFFFFFFF, "SOLVER_CELLS after write attempts");
+    reg_expect(A_SOLVER_CELLS, 32'(EXPECTED_SOLVER_CELLS), 32'hFFFFFFFF, "SOLVER_CELLS after write attempts");
     reg_expect(A_ACTIVE, 32'd0, 32'hFFFFFFFF, "ACTIVE_OFFSET after write attempt");
     reg_expect(A_ACTIVE + 16'h5, 32'd16384, 32'hFFFFFFFF, "ACTIVE_GAIN after write attempt");
 
@@ -1652,6 +1732,18 @@ module kcal_tb;
     $display("swaps: %0d background commits, %0d table half flips", decode_commits, decode_half_flips);
   endtask
 
+  // TONE ENABLE TIMES
+  longint tone_rise_cycle = -1;
+  longint tone_fall_cycle = -1;
+  logic   tone_previous = 1'b0;
+  always @(posedge core_clk) begin : tone_monitor
+    if (core_rst_n === 1'b1) begin
+      if (tone_en === 1'b1 && tone_previous !== 1'b1) tone_rise_cycle = core_cycle;
+      if (tone_en !== 1'b1 && tone_previous === 1'b1) tone_fall_cycle = core_cycle;
+    end
+    tone_previous = tone_en;
+  end
+
   // BACKGROUND
 
   int bg_last_change;
@@ -1676,7 +1768,7 @@ module kcal_tb;
     trim_history[lane][n % 4] = value;
     trim_history_count[lane] = n + 1;
     n++;
-    if (n >= 4 && trim_history[lane][(n - 1) % 4] == trim_history[lane][(n - 3) % 4] &&
+    if (n >= 4 && check_alternation && trim_history[lane][(n - 1) % 4] == trim_history[lane][(n - 3) % 4] &&
         trim_history[lane][(n - 2) % 4] == trim_history[lane][(n - 4) % 4]) begin
       fail($sformatf("lane %0d trim alternates between %0d and %0d", lane,
                      trim_history[lane][(n - 1) % 4], trim_history[lane][(n - 2) % 4]));
@@ -1708,7 +1800,7 @@ module kcal_tb;
       t = real'(n) + inject_skew[lane] + real'(trims[lane]) * trim_lsb;
       value = 0.0;
       for (int k = 0; k < TONES; k++) begin
-        value += tone_amplitude * $cos(2.0 * 3.14159265358979 * tone_bin[k] * t / real'(tone_period) + tone_phase[k]);
+        value += tone_amplitude * $cos(2.0 * 3.141592653589793 * tone_bin[k] * t / real'(tone_period) + tone_phase[k]);
       end
       value = inject_offset[lane] + inject_gain[lane] * value;
       x = int'($floor(value + 0.5));
@@ -1732,6 +1824,123 @@ module kcal_tb;
     end
   endtask
 
+  // One estimator decision at its threshold. Lane L is detuned in one field, up or down, so that its error
+  // is the largest, then the dead band is set exactly at that error (no step) and one below it (one step).
+  int settled_offset [4];
+  int settled_gain [4];
+  int settled_trim [4];
+  int detuned_lane = -1;
+
+  task automatic threshold_case(input int lane, input int field, input int direction, input int block_log2,
+                                input int block_cycles);
+    int value [4];
+    int model_offset [4];
+    int model_gain [4];
+    int model_trim [4];
+    int model_means [4];
+    int model_mags [4];
+    int model_corrs [4];
+    real mean_x [4];
+    real mag_x [4];
+    int error [4];
+    int sum;
+    int magnitude;
+    int dead_step;
+    int dead_still;
+    int earlier;
+    int after;
+    int expected;
+    logic [31:0] data;
+    string name;
+    name = (field == 0) ? "offset" : (field == 1) ? "gain" : "trim";
+    write_ctrl(1'b0, 1'b0, 1'b0, 4, block_log2);
+    decode_free = 1'b1;
+    if (detuned_lane >= 0 && detuned_lane != lane) begin
+      write_shadow(detuned_lane, settled_offset[detuned_lane], settled_gain[detuned_lane], settled_trim[detuned_lane]);
+    end
+    case (field)
+      0: write_shadow(lane, settled_offset[lane] + direction * 3000, settled_gain[lane], settled_trim[lane]);
+      1: write_shadow(lane, settled_offset[lane], settled_gain[lane] + direction * 2000, settled_trim[lane]);
+      default: write_shadow(lane, settled_offset[lane], settled_gain[lane], settled_trim[lane] + direction * 60);
+    endcase
+    detuned_lane = lane;
+    coef_swap();
+    reg_write(A_BG_STEP, field == 0 ? 32'd100 : field == 1 ? 32'd250 << 8 : 32'd8 << 16);
+    wait_core(2 * block_cycles + 64);
+    decode_free = 1'b0;
+
+    // every estimator output against the reference on the same stimulus, then the one under test
+    for (int l = 0; l < 4; l++) begin
+      model_offset[l] = decode_offset[l];
+      model_gain[l] = decode_gain[l];
+      model_trim[l] = trim_seen[l];
+    end
+    model_estimator(block_log2, model_offset, model_gain, model_trim, model_means, model_mags, model_corrs, mean_x, mag_x);
+    for (int l = 0; l < 4; l++) begin
+      for (int f = 0; f < 3; f++) begin
+        int reference;
+        reg_read(A_EST + 16'(4 * l + f), data);
+        reference = (f == 0) ? model_means[l] : (f == 1) ? model_mags[l] : model_corrs[l];
+        if (((f == 1) ? int'(data[15:0]) : sext16(data[15:0])) != ((f == 1) ? (reference & 16'hFFFF) : reference))
+          fail($sformatf("%s threshold case of lane %0d: EST field %0d of lane %0d is 0x%04h, model %0d", name, lane, f, l, data[15:0], reference));
+        if (f == field) value[l] = (f == 1) ? int'(data[15:0]) : sext16(data[15:0]);
+      end
+    end
+    sum = value[0] + value[1] + value[2] + value[3];
+    for (int l = 0; l < 4; l++) error[l] = (field == 0) ? value[l] : 4 * value[l] - sum;
+    magnitude = (error[lane] < 0) ? -error[lane] : error[lane];
+    dead_still = (field == 0) ? magnitude : (magnitude + 3) / 4;
+    dead_step = dead_still - 1;
+    for (int l = 0; l < 4; l++) begin
+      int other;
+      other = (error[l] < 0) ? -error[l] : error[l];
+      if (l != lane && other > ((field == 0) ? dead_step : 4 * dead_step) - 2) begin
+        fail($sformatf("threshold case lane %0d %s: lane %0d error %0d too close to lane %0d error %0d", lane, name, l, error[l], lane, error[lane]));
+        return;
+      end
+    end
+
+    // dead band at the error: nothing moves
+    earlier = decode_commits;
+    reg_write(A_BG_DEAD, 32'(dead_still));
+    write_ctrl(1'b1, 1'b0, 1'b0, 4, block_log2);
+    wait_core(2 * block_cycles);
+    write_ctrl(1'b0, 1'b0, 1'b0, 4, block_log2);
+    wait_frames(2);
+    case (field)
+      0: earlier = (decode_offset[lane] != settled_offset[lane] + direction * 3000) ? -1 : earlier;
+      1: earlier = (decode_gain[lane] != settled_gain[lane] + direction * 2000) ? -1 : earlier;
+      default: earlier = (trim_seen[lane] != settled_trim[lane] + direction * 60) ? -1 : earlier;
+    endcase
+    if (earlier < 0) fail($sformatf("lane %0d %s stepped with its error %0d at the dead band %0d", lane, name, error[lane], dead_still));
+
+    // one below: lane L alone steps against its error
+    reg_write(A_BG_DEAD, 32'(dead_step));
+    case (field)
+      0: earlier = decode_offset[lane];
+      1: earlier = decode_gain[lane];
+      default: earlier = trim_seen[lane];
+    endcase
+    write_ctrl(1'b1, 1'b0, 1'b0, 4, block_log2);
+    wait_core(block_cycles + block_cycles / 2);
+    write_ctrl(1'b0, 1'b0, 1'b0, 4, block_log2);
+    wait_frames(2);
+    case (field)
+      0: after = decode_offset[lane];
+      1: after = decode_gain[lane];
+      default: after = trim_seen[lane];
+    endcase
+    // offset follows the mean, gain and trim go against the lane's excess
+    expected = (field == 0) ? ((error[lane] > 0) ? 100 : -100) : (field == 1) ? ((error[lane] > 0) ? -250 : 250) : ((error[lane] > 0) ? -8 : 8);
+    if (!(after - earlier == expected || after - earlier == 2 * expected))
+      fail($sformatf("lane %0d %s moved by %0d with its error %0d above the dead band %0d, expected %0d", lane, name, after - earlier, error[lane], dead_step, expected));
+    for (int l = 0; l < 4; l++) begin
+      if (l != lane && (decode_offset[l] != settled_offset[l] || decode_gain[l] != settled_gain[l] || trim_seen[l] != settled_trim[l]))
+        fail($sformatf("lane %0d moved in the %s threshold case of lane %0d", l, name, lane));
+    end
+    $display("threshold: lane %0d %s error %0d, dead band %0d still, %0d moved by %0d", lane, name, error[lane], dead_still, dead_step, after - earlier);
+  endtask
+
   task automatic test_background();
     int block_log2;
     int dead;
@@ -1750,6 +1959,7 @@ module kcal_tb;
     real corr_avg;
     real level;
     real target;
+    int commits;
     logic [31:0] data;
     block_log2 = 10;
     if ($value$plusargs("block_log2=%d", block_log2)) $display("background: block_log2 %0d", block_log2);
@@ -1791,7 +2001,6 @@ module kcal_tb;
     wait_frames(2);
     decode_free = 1'b0;
     for (int b = 0; b < blocks; b++) begin
-      int commits;
       commits = decode_commits;
       wait_core(block_cycles);
       if (decode_commits != commits) bg_last_change = int'(core_cycle);
@@ -1835,6 +2044,47 @@ module kcal_tb;
              inject_skew[0] + real'(trims[0]) * trim_lsb, inject_skew[1] + real'(trims[1]) * trim_lsb,
              inject_skew[2] + real'(trims[2]) * trim_lsb, inject_skew[3] + real'(trims[3]) * trim_lsb,
              inject_skew[0], inject_skew[1], inject_skew[2], inject_skew[3]);
+
+    // the errors change below, so the fixed-error checks end here
+    check_alternation = 1'b0;
+    for (int l = 0; l < 4; l++) begin
+      settled_offset[l] = decode_offset[l];
+      settled_gain[l] = decode_gain[l];
+      settled_trim[l] = trim_seen[l];
+    end
+    for (int l = 0; l < 4; l++) begin
+      for (int f = 0; f < 3; f++) begin
+        threshold_case(l, f, 1, block_log2, block_cycles);
+        threshold_case(l, f, -1, block_log2, block_cycles);
+      end
+    end
+    decode_free = 1'b1;
+    write_shadow(detuned_lane, settled_offset[detuned_lane], settled_gain[detuned_lane], settled_trim[detuned_lane]);
+    coef_swap();
+    wait_core(block_cycles);
+    decode_free = 1'b0;
+    reg_write(A_BG_STEP, (32'(step_trim) << 16) | (32'(step_gain) << 8) | 32'(step_offset));
+    reg_write(A_BG_DEAD, 32'(dead));
+
+    // with background updates off the estimators keep measuring but write no shadow
+    write_ctrl(1'b0, 1'b0, 1'b0, 4, block_log2);
+    reg_read(A_EST, data);
+    means[0] = sext16(data[15:0]);
+    reg_write(A_SHADOW, 32'((decode_offset[0] + 1000) & 16'hFFFF));
+    inject_offset[0] = inject_offset[0] + 20.0;
+    wait_core(4 * block_cycles);
+    reg_expect(A_SHADOW, 32'((decode_offset[0] + 1000) & 16'hFFFF), 32'hFFFFFFFF, "SHADOW_OFFSET 0 with background updates off");
+    reg_expect(A_ACTIVE, 32'(decode_offset[0] & 16'hFFFF), 32'hFFFFFFFF, "ACTIVE_OFFSET 0 with background updates off");
+    reg_read(A_EST, data);
+    if (sext16(data[15:0]) - means[0] < 200) fail($sformatf("EST_MEAN 0 went from %0d to %0d after a 20 LSB offset step with background updates off", means[0], sext16(data[15:0])));
+    commits = decode_commits;
+
+    // and on again, the estimator overwrites the host value with active plus a step
+    write_ctrl(1'b1, 1'b0, 1'b0, 4, block_log2);
+    wait_core(3 * block_cycles);
+    reg_read(A_SHADOW, data);
+    if (sext16(data[15:0]) == decode_offset[0] + 1000) fail("SHADOW_OFFSET 0 kept the host value after background updates were enabled again");
+    if (decode_commits == commits) fail("no commit after background updates were enabled again with a 20 LSB offset error");
   endtask
 
   // ALIGNMENT
@@ -1854,9 +2104,9 @@ module kcal_tb;
     searches = 0;
     timeouts = 0;
     for (int round = 0; round < 2; round++) begin
-      // one lane trails the others by 1.45 words; the second round also doubles the frame
+      // one lane trails the others by 1.45 words, and the second round doubles the frame
       for (int l = 0; l < 4; l++) lane_delay[l] = 2.0 + 0.05 * real'(l);
-      lane_delay[round == 0 ? 3 : 1] = 2.0 + 1.45 * LANE_PERIOD;
+      lane_delay[round == 0 ? 3 : 1] = 2.0 + 1.45 * lane_period;
       mode = MODE_OFF;
       if (round == 1) begin
         frame_log2 = 5;
@@ -1875,12 +2125,12 @@ module kcal_tb;
       for (int k = 0; k < steps; k++) begin
         // the search starts k half words after the leading lane's marker, plus the fixed path delay
         wait (lane_next_word[0] % frame_words == 1);
-        #(real'(k) * LANE_PERIOD / 2.0 + real'($urandom_range(200)) / 1000.0);
+        #(real'(k) * lane_period / 2.0 + real'($urandom_range(200)) / 1000.0);
         if (k % 2 == 0) begin
           command(CMD_REALIGN);
         end else begin
           lane_rst_n[round == 0 ? 0 : 2] = 1'b0;
-          #(LANE_PERIOD * 2.0);
+          #(lane_period * 2.0);
           lane_rst_n[round == 0 ? 0 : 2] = 1'b1;
         end
         searches++;
@@ -1908,7 +2158,7 @@ module kcal_tb;
 
   task automatic drift_lane(input int lane, input real words);
     lane_drift[lane] = (words < 0.0) ? -0.01 : 0.01;
-    #((words < 0.0 ? -words : words) * 100.0 * LANE_PERIOD);
+    #((words < 0.0 ? -words : words) * 100.0 * lane_period);
     lane_drift[lane] = 0.0;
   endtask
 
@@ -1974,6 +2224,8 @@ module kcal_tb;
       return;
     end
     trim_scale = sext16(calibration_vec[1][15:0]);
+    // the sequencer must wait its settle time, which covers the bench's guard and the pipeline
+    tone_guard = longint'(calibration_vec[2][15:0]) - 40;
     stim_mode = STIM_CALTONE;
     power_up(1.5, 1.0e-5);
     wait_valid(1000, "power-up");
@@ -2008,10 +2260,17 @@ module kcal_tb;
     end
     if (data[1] !== 1'b0) fail($sformatf("STATUS 0x%08h shows cal_busy with cal_done", data));
     if (tone_en !== 1'b0) fail("s_tone_en still high after the calibration");
+    // the tone covers the settle time and one capture of 256 cycles that starts on the next frame
+    count = int'(tone_fall_cycle - tone_rise_cycle);
+    $display("calibration: s_tone_en high for %0d core cycles with a settle time of %0d", count, calibration_vec[2][15:0]);
+    if (tone_rise_cycle < 0 || tone_fall_cycle < tone_rise_cycle) fail("no complete s_tone_en pulse seen");
+    else if (count < int'(calibration_vec[2][15:0]) + 256 || count > int'(calibration_vec[2][15:0]) + 256 + 4 * (1 << frame_log2) + 64)
+      fail($sformatf("s_tone_en high for %0d core cycles, settle time %0d plus a 256-cycle capture", count, calibration_vec[2][15:0]));
     reg_read(A_SOLVE_CYCLES, cycles);
     $display("FIGURE solve_cycles %0d", cycles);
     reg_read(A_SOLVER_CELLS, data);
     $display("FIGURE solver_cells %0d", data[7:0]);
+    if (data !== 32'(EXPECTED_SOLVER_CELLS)) fail($sformatf("SOLVER_CELLS reads %0d, the default build has %0d", data, EXPECTED_SOLVER_CELLS));
     if (cycles == 0) fail("SOLVE_CYCLES is 0 after a calibration");
     if (longint'(cycles) * longint'(data[7:0]) > 540000) fail($sformatf("solve cycles times solver cells is %0d, above 540000", longint'(cycles) * longint'(data[7:0])));
 
@@ -2084,6 +2343,7 @@ module kcal_tb;
         hist_cycle[l][i] = 0;
       end
     if ($value$plusargs("period_ns=%f", period)) core_period = period;
+    lane_period = 2.0 * core_period;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     else void'($urandom(1));
