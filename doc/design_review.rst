@@ -60,11 +60,15 @@ runs are named by their ``+test=`` value.
      - The folded build gives each cell three operations ({11, 12, 13},
        {14, 22, 23}, {24, 33, 34}), 84 cycles a row. The goal is solve cycles
        times solver cells at most 540,000, which holds each build to its own rate.
+       The first synthesis then came in 40% over (70,533 cells at nine), the
+       rule chose three cells, and the folded build measures 173,852 solve
+       cycles (521,556 cell-cycles, 528,444 for nine cells).
        Fixing nine cells was not taken, because the solver's cell count is the
        sizing knob of the requirements, and the cell ceiling stays at twice the
        estimate because synthesis settings alone move the count by half.
-     - ``calibration``: ``FIGURE solve_cycles`` and ``FIGURE solver_cells``, and
-       the goal in every sign-off run
+     - ``calibration``: ``FIGURE solve_cycles`` and ``FIGURE solver_cells``, the
+       goal in every sign-off run, and the run record "First synthesis cell
+       count"
    * - 5
      - Lane 0 leads lane 3 by 1.5 lane periods at one power-up, so from their own
        pins lane 3 reads 18 cycles and lane 0 reads 21. At the next power-up lane 0
@@ -117,6 +121,10 @@ runs are named by their ``+test=`` value.
        synthesis.
      - medium
      - The outline is set at RTL freeze from the routed first pass. Macro clock
-       pins are clocked no later than the registers that drive them.
-     - the cell count at first synthesis, and utilization at placement and after
-       routing, recorded with the runs
+       pins are clocked no later than the registers that drive them. The first
+       synthesis counted 70,533 cells, above the plan's estimate because of the
+       timing structure (replicated control registers, Kogge-Stone adders,
+       Booth multipliers), so the first placed outline was enlarged to 240.2 x
+       150.1 um and placed at 41%.
+     - the run records "First synthesis cell count" and placement 1 (41%), and
+       utilization after routing, still to come

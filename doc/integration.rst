@@ -123,19 +123,26 @@ flop has only an inverted output.
 Physical
 --------
 
-The block is a rectangle of about 1.6:1 with its long edges north and south. The
-exact outline is fixed at RTL freeze and is in the LEF.
+The block is a 1.6:1 rectangle with its long edges north and south. The first
+placed outline is 240.2 x 150.1 um, placed at 41% with nine solver cells
+(placement 1). The outline is fixed at RTL freeze from the routed first pass, at
+52% utilization, and the LEF then gives it exactly. Until then, plan for about
+240 x 150 um.
 
-* Pins: north and south on M5, west and east on M4 or M6, none on M7.
+* Pins: north and south on M5, west and east on M4, none on M7.
   ``s_laneN_*`` sit under lane column N, with lane 0 at the west, and ``n_data`` is
-  grouped above the same columns (slots N and N + 4 above lane N). The register
+  grouped above the same columns (slots N and N + 4 above lane N). ``core_clk``,
+  ``core_rst_n`` and ``s_tone_en`` are in the middle of the south edge, and
+  ``n_valid`` and ``n_frame`` in the middle of the north edge. The register
   port is on the west edge and the scan ports on the east edge.
-* The block routes signals on M1 to M7. It leaves M7 free in three vertical bands,
-  each a ninth of the block's width, starting at 1/9, 4/9 and 7/9 of the width.
+* The block routes signals on M2 to M7. It leaves M7 free in three vertical bands,
+  each a ninth of the block's width, starting at 1/9, 4/9 and 7/9 of the width
+  (x = 26.7 to 53.4, 106.8 to 133.4 and 186.8 to 213.5 um on the first outline).
   These bands are the top's third of M7 for sampling-clock and serializer routes.
   The LEF obstructs M1 to M7 everywhere else.
-* M8 and M9 carry power. The block's supply pins (VDD and VSS) are its M9 straps,
-  and the top joins them from its own grid on M9 and above. The top must not route
+* M8 and M9 carry power. The block's supply pins (VDD and VSS) are its M9 straps
+  (1.6 um wide, 21.6 um pitch), and the top joins them from its own grid on M9 and
+  above. The top must not route
   signals over the block on M8 or M9.
 
 Power and IR drop

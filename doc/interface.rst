@@ -8,7 +8,7 @@ Ports
 -----
 
 The module header lists the ports in the order of this table. The parameter
-``SOLVER_CELLS`` (9 or 3, default 9) selects the solver build and is readable in
+``SOLVER_CELLS`` (9 or 3, default 3) selects the solver build and is readable in
 the ``SOLVER_CELLS`` register.
 
 .. list-table::
@@ -177,8 +177,8 @@ For each slot, with x the signed 12-bit sample:
 * the table word at address ``segment`` holds half 0 in bits [31:0] and half 1 in
   bits [63:32], and in a half, base = bits [15:0] and slope = bits [31:16], both
   signed
-* inl = base + ((slope * fraction) >>> 5) while ``inl_enable`` is 1, else 0, read
-  from the active half
+* inl = base + ((slope * fraction) >>> 5) if ``inl_enable`` was 1 when the sample
+  entered ``slot_correct``, else 0, read from the active half
 * y = sat16(p + inl), saturated to -32768 .. 32767
 
 A sample takes exactly 7 core cycles through ``slot_correct`` and one more through
@@ -190,8 +190,9 @@ writes go to half 1), ``inl_enable`` 0. The table macros are not reset.
 Trims
 ~~~~~
 
-``s_laneN_trim`` is signed 10-bit two's complement, driven from a register loaded
-from the shadow trim when a coefficient commit enters the pipeline.
+``s_laneN_trim`` is signed 10-bit two's complement, driven straight from the
+lane's active trim register (``ACTIVE_TRIM``). It changes on the edge that ends the
+boundary cycle of a coefficient commit.
 
 Calibration results
 ~~~~~~~~~~~~~~~~~~~
@@ -222,26 +223,40 @@ phi_L) over the 512 samples m = 0 to 511 of one capture.
      - signed 10
      - sat10((``CAL_PHASE`` * ``TRIM_SCALE``) >>> 12)
 
-For a tone of 1000 to 1900 LSB, offsets below 64 LSB, gain errors below 5% and
-skews below 0.05 sample, the results must be within 4 (offset), 32 (gain) and 24
-(phase) of the exact fit.
+Here round() adds one half and takes the floor, and every result saturates to its
+field. For a tone of 1000 to 1900 LSB, offsets below 64 LSB, gain errors below 5%
+and skews below 0.05 sample, the results must be within 4 (offset), 32 (gain) and
+24 (phase) of the exact fit. The trim is computed from the rounded ``CAL_PHASE``
+exactly.
+
+The four lanes' results are written to the shadow set in four consecutive cycles,
+and one coefficient swap request follows.
 
 Estimators
 ~~~~~~~~~~
 
-For each lane L, over blocks of 2^B lane samples (both slots of the lane, B =
-``block_log2``):
+Each lane L is estimated from the output words (as on ``n_data``), over blocks of
+2^B lane samples (both slots of the lane, B = ``block_log2``):
 
-* mean_L = (sum of y) >>> B
-* mag_L = (sum of abs(y)) >>> B
-* corr_L = (sum of sign(y[n]) (y[n+1] - y[n-1])) >>> B, where y[n-1] and y[n+1]
-  are the neighbouring ADC samples (the neighbouring slots, across the cycle
-  boundary), and sign(0) = 0
-* mag_avg and corr_avg are the means of the four lanes' values.
+* A block is 2^(B-1) consecutive words. A word is used only if it and both
+  neighbouring words are valid. The first block starts at a word with
+  ``n_frame``, later blocks follow with no gap, and a word that cannot be used
+  drops the block. The next block then starts at the next usable frame word.
+* B is read as a block starts.
+* mean_L = (sum of y) >>> B and mag_L = (sum of abs(y)) >>> B, each the low 16
+  bits of the shifted sum.
+* corr_L = (sum of sign(y[n]) (y[n+1] - y[n-1])) >>> B, kept to 17 bits signed,
+  where y[n-1] and y[n+1] are the neighbouring ADC samples and sign(0) = 0. Slot 0
+  takes slot 7 of the previous word, and slot 7 takes slot 0 of the next word.
+* ``EST_MEAN`` and ``EST_MAG`` read mean_L and mag_L. ``EST_CORR`` reads corr_L
+  saturated to signed 16. All three reset to 0 and update at every block end,
+  whatever ``bg_enable`` is.
 
-At each block end with ``bg_enable`` set, lane L writes its shadow set as the
-active set plus a step for each coefficient, and requests a coefficient swap if any
-step is not zero. Steps, with dead = ``BG_DEAD``:
+At each block end with ``bg_enable`` set, every lane writes its shadow set as the
+active set plus a step for each coefficient, saturated (offset to signed 16, gain
+to 0 .. 65535, trim to signed 10). One coefficient swap is requested if any lane
+has a step that is not zero. Steps, with dead = ``BG_DEAD`` taken as unsigned and
+the sums over the four lanes:
 
 .. list-table::
    :header-rows: 1
@@ -253,14 +268,13 @@ step is not zero. Steps, with dead = ``BG_DEAD``:
      - mean_L > dead
      - mean_L < -dead
    * - gain (``BG_STEP[15:8]``)
-     - mag_L - mag_avg < -dead
-     - mag_L - mag_avg > dead
+     - 4 mag_L - sum(mag) < -4 dead
+     - 4 mag_L - sum(mag) > 4 dead
    * - trim (``BG_STEP[23:16]``)
-     - corr_L - corr_avg < -dead
-     - corr_L - corr_avg > dead
+     - 4 corr_L - sum(corr) < -4 dead
+     - 4 corr_L - sum(corr) > 4 dead
 
-Otherwise the step is 0. With ``bg_enable`` clear nothing is written, and the
-``EST_*`` registers still update at every block end.
+Otherwise the step is 0. With ``bg_enable`` clear nothing is written.
 
 Register map
 ------------
@@ -307,9 +321,9 @@ too. Registers marked "param" reset to the build's value.
      - ``EVENTS``
      - W1C
      - 0
-     - sticky: [3:0] lane N was reset, [7:4] lane N fill check failed, [8] search
-       restarted by the hold timeout, [9] ``cal_start`` ignored while a
-       calibration ran
+     - sticky: [3:0] lane N was reset, [7:4] lane N failed a marker, fill or
+       underflow check, [8] search restarted by the hold timeout, [9]
+       ``cal_start`` ignored while a calibration ran
    * - 0x0005
      - ``SETTLE``
      - RW
@@ -344,8 +358,8 @@ too. Registers marked "param" reset to the build's value.
      - ``SOLVE_CYCLES``
      - RO
      - 0
-     - [31:0] cycles from the first row issued to the last lane's results written,
-       of the last calibration
+     - [31:0] solve cycles of the last calibration (block specification,
+       Calibration), counting while a calibration runs
    * - 0x000C
      - ``SOLVER_CELLS``
      - RO
@@ -423,8 +437,14 @@ too. Registers marked "param" reset to the build's value.
      - address [9:7] slot and [6:0] segment, data [15:0] base and [31:16] slope,
        written to the shadow half of that slot's table
 
-``STATUS`` and ``FILL`` have no reset value of their own: they show state that
-reset clears (``FILL`` reads 0 until the first release).
+``STATUS`` and ``FILL`` have no reset value of their own. They show state that
+reset clears, and ``FILL`` reads 0 until the first release.
+
+``EVENTS[N]`` is set when core sees lane N's reset rise. A lane that is already in
+reset when core leaves its own reset sets no event, so a common power-up leaves
+``EVENTS`` at 0. ``EVENTS[7:4]`` and ``EVENTS[8]`` are set by the checks and the
+hold timeout described in the block specification (Elastic buffers and deskew),
+and ``EVENTS[9]`` by a ``cal_start`` written while ``STATUS[1]`` is 1.
 
 Access results
 ~~~~~~~~~~~~~~
@@ -463,13 +483,18 @@ Handshake
 The master drives ``w_addr``, ``w_write`` and ``w_wdata`` and raises ``w_req`` in
 the same ``w_clk`` cycle, and holds all four until it sees ``w_ack``. The block
 raises ``w_ack`` with ``w_rdata`` and ``w_err`` valid, and holds them until the
-master drops ``w_req``. ``w_ack`` then falls, and the master may raise the next
-request once it has seen ``w_ack`` low. ``w_ack`` never rises without a request,
-and the data with it always belongs to that request.
+master drops ``w_req``. ``w_ack`` falls on the first ``w_clk`` edge that samples
+``w_req`` low, and the master may raise the next request once it has seen
+``w_ack`` low. The block takes that request only once it sees the core side of
+the last one finished, so it can wait a cycle or two. ``w_ack`` never rises
+without a request, and the data with it always belongs to that request.
 
-A register access takes about four ``w_clk`` cycles from ``w_req`` to ``w_ack``
-(two synchronizer stages each way and the access). A table write that meets a
-pending table swap, and any access during a core reset, take longer, as below.
+A register access takes about three ``w_clk`` cycles plus two or three core
+cycles from ``w_req`` to ``w_ack``. Register writes and ``COMMAND`` pulses take
+effect in the third core cycle after core sees the request, on the same edge as
+the core acknowledge rises. A table write that meets a pending table swap, and any
+access during a core reset, take longer, as below. ``w_err`` resets to 0, and
+``w_rdata`` is unknown until the first access completes.
 
 Where requests meet
 -------------------
@@ -489,8 +514,10 @@ Swaps and table writes
    * - coefficient swap requests (host, sequencer, estimators) before one frame
        boundary
      - They merge into one commit at that boundary, which copies the shadow set
-       as it stands in the boundary cycle. A shadow write that lands in the
-       boundary cycle itself is not in this commit but in the next one.
+       as it stood before the boundary cycle. A request or shadow write in the
+       boundary cycle itself belongs to the next commit. The boundary is the
+       cycle in which the frame's first samples enter ``slot_correct``, eight
+       cycles before the output word with ``n_frame``.
    * - a coefficient swap and INL table writes
      - Independent. A coefficient commit never changes the table half select,
        and a table write never changes a coefficient.
@@ -498,16 +525,17 @@ Swaps and table writes
      - Independent. Each takes effect at its own frame boundary, which may be the
        same one, and then both change on the same sample index.
    * - a table swap and table writes already queued
-     - The swap waits until every queued write has reached the shadow half, and
-       then for the next frame boundary.
+     - The queue is one entry deep. The flip happens at a frame boundary in which
+       the write port is idle, and otherwise waits for the next one.
    * - a table write while a table swap is pending
-     - The write is held (its ``w_ack`` is delayed) until the swap has taken
-       effect, and then lands in the new shadow half.
+     - The write is held (its ``w_ack`` is delayed) until two cycles after the
+       flip, and then lands in the new shadow half. ``STATUS[4]`` stays 1 for
+       those two cycles, and ``STATUS[5]`` changes on the edge after the
+       boundary cycle.
    * - a second table swap while one is pending
      - Merged into the pending one: the half select flips once.
    * - ``COMMAND`` with several bits set
-     - Each bit acts as if written alone, in the order ``cal_start``, ``realign``,
-       ``coef_swap``, ``table_swap``, all in the same cycle.
+     - All the pulses leave in the same cycle, and each acts as it would alone.
 
 Every slot and every table read mux switches on the same sample index: the first
 output word after a commit or flip has all eight samples under the new set, and the
@@ -516,9 +544,11 @@ word before has all eight under the old one.
 Shadow writes
 ~~~~~~~~~~~~~
 
-Writes to one lane's shadow set that land in one cycle are resolved per field:
-the host wins over calibration, and calibration over an estimator. Writes in
-different cycles leave the last one. An estimator writes its lane's whole set at
+Writes to one lane's shadow set that land in one cycle are resolved per lane.
+When the host writes any field of lane L, a calibration or estimator write to lane
+L in that cycle is dropped whole, all three fields, and a calibration write drops
+an estimator write in the same way. Writes in different cycles leave the last
+one. An estimator writes its lane's whole set at
 each block end with ``bg_enable`` set, so a host that loads shadow values should
 clear ``bg_enable`` first.
 
@@ -531,16 +561,17 @@ calibration until the next accepted ``cal_start`` or a core reset. The calibrati
 ends with one coefficient swap request, which merges with any other request before
 the same boundary.
 
-A loss of alignment during a capture (``realign``, a lane reset or a fill flag)
-restarts the capture: it begins again, from record word 0, at the first frame
-marker after the lanes are released again.
+A cycle without valid samples during a capture (``realign``, a lane reset, an
+underflow, or a flag with ``auto_realign`` set) restarts the capture. It begins
+again, from record word 0, at the first frame word after the lanes are released
+again.
 
 Control bits
 ~~~~~~~~~~~~
 
-A write of ``inl_enable`` reaches every slot in the same cycle, so the output word
-where the INL term starts or stops is the same for all eight slots. It is not tied
-to a frame boundary. ``frame_log2`` should be written only while the lanes are
+A write of ``inl_enable`` reaches every slot in the same cycle and is sampled with
+the samples entering ``slot_correct``, so the output word where the INL term starts
+or stops is the same for all eight slots. It is not tied to a frame boundary. ``frame_log2`` should be written only while the lanes are
 reset or followed by ``realign``, because the marker checks use it at once.
 
 A W1C write to ``EVENTS`` and an event on the same bit in the same cycle leave the
@@ -557,10 +588,12 @@ Resets and accesses
      - Access in the first cycle after it ends
    * - ``core_rst_n``
      - The request is taken by the cfg half and waits, with ``w_ack`` low. No
-       register changes.
-     - Core takes a request 24 core cycles after its reset synchronizer releases
-       (two core cycles after the port). The access then completes normally
-       against the reset values.
+       register changes. An access that core finished just before the reset
+       can still raise ``w_ack`` in the first three ``w_clk`` cycles of the
+       reset.
+     - Core starts an access on the 32nd core edge after its reset synchronizer
+       releases (two core edges after the port). The access then completes
+       normally against the reset values.
    * - ``w_rst_n``
      - ``w_ack`` is low and requests are ignored. An access that core has
        already taken completes in core, and its acknowledge is discarded.
@@ -569,8 +602,11 @@ Resets and accesses
        completes normally.
    * - ``s_laneN_rst_n``
      - Normal. ``STATUS[8+N]`` reads 1 and ``EVENTS[N]`` is set.
-     - Normal. ``STATUS[8+N]`` reads 0 from two core cycles after the port
-       releases, and ``STATUS[0]`` stays 0 until the lanes are aligned again.
+       ``STATUS[0]`` and ``n_valid`` are 0 from the first core edge that sees
+       the reset.
+     - Normal. ``STATUS[8+N]`` reads 0 from two core edges after the port
+       releases, and ``STATUS[0]`` stays 0 until the lanes are aligned again,
+       after an 8-cycle flush and the search.
 
 A core reset that arrives while a handshake is open (after ``w_req`` rises and
 before ``w_ack`` falls) can leave that access performed once before the reset and
@@ -590,5 +626,6 @@ read. After the release, every lane searches again from its synchronized write
 pointer. ``n_valid`` rises with the first output word of the frame on which the
 lanes are released, and the first valid word always has ``n_frame`` high.
 
-After a fill flag with ``auto_realign`` clear, the lanes keep reading and
-``n_valid`` stays high. The host decides whether to write ``realign``.
+After a marker or fill flag with ``auto_realign`` clear, the lanes keep reading
+and ``n_valid`` stays high. The host decides whether to write ``realign``. An
+underflow restarts the search whatever ``auto_realign`` says.

@@ -31,14 +31,15 @@ copies of each other.
    the even cycle and the second half in the odd one.
 4. Eight ``slot_correct`` pipelines (slot k takes lane k mod 4) apply offset, gain
    and the interpolated INL term in seven stages. Each slot owns one
-   ``inl_table`` (``fakeregfile_128x64``), read in stage 2.
+   ``inl_table`` (``fakeregfile_128x64``), addressed in stage 2 and registered at
+   the end of stage 3.
 5. ``out_stage`` registers ``n_data``, ``n_valid`` and ``n_frame`` on the north
    edge.
 
 The calibration path sits east of the lanes. The ``sequencer`` raises
 ``s_tone_en``, has ``capture`` store 512 samples per lane in the four record
 macros (``fakeram7_128x64``), and runs the QR solver (``row_gen``, ``qr_array`` of
-``cordic_cell`` and ``fit_unit``) lane by lane. Four ``estimator`` units track the
+three ``cordic_cell`` units in the build, and ``fit_unit``) lane by lane. Four ``estimator`` units track the
 errors in the background. ``swap_ctrl`` holds the shadow and active coefficient
 sets and the table half select. ``cfg_port`` and ``regfile`` serve the register
 port on the west edge.
@@ -117,16 +118,18 @@ read pointer from a stale pointer.
    * - ``s_laneN_rst_n``
      - lane N
      - Clears the lane's write pointer. The same port enters core through its
-       own reset synchronizer, which asserts at once: core ignores the lane's
-       pointer, drops ``n_valid``, shows ``STATUS[8+N]`` and sets ``EVENTS[N]``.
-       Two core cycles after the port releases, core loads the lane's read pointer
-       from its synchronized write pointer and every lane searches again.
-       Register access goes on.
+       own reset synchronizer, which asserts at once. From the first core edge
+       that sees it, core drops ``n_valid``, shows ``STATUS[8+N]``, sets
+       ``EVENTS[N]`` and holds every lane in the flush state, with each read
+       pointer parked on its synchronized write pointer. The core-side
+       synchronizer releases two core edges after the port, and every lane then
+       searches again after the 8-cycle flush. Register access goes on.
    * - ``w_rst_n``
      - cfg
      - Aborts the handshake and drops ``w_ack``. An access that core has already
-       taken completes in core and its acknowledge is discarded. No new request is
-       forwarded until the old acknowledge has dropped.
+       taken completes in core and its acknowledge is discarded. A new request is
+       forwarded only while the core acknowledge is seen low, and core starts it
+       only after the old access has finished.
 
 Datapath
 --------
@@ -134,32 +137,53 @@ Datapath
 Elastic buffers and deskew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane writes every lane cycle into its 8-word FIFO. The read side only reads
-entries that its synchronized pointer shows, so an entry has been written at least
-two core cycles before it is read.
+Each lane writes every lane cycle into its 8-word FIFO, and the entry and the Gray
+write pointer change on the same lane edge. The read side synchronizes the pointer
+in two stages and converts it to binary in a third register. It reads only entries
+that this pointer covers, so an entry has been stable for at least two core cycles
+when it is read.
 
-Frame markers repeat every F words, F = 2^``frame_log2`` from 16 to 1024. After any
-reset, and after every restart, each lane loads its read pointer from its
-synchronized write pointer and searches: it discards words until its marked word is
-at the head, and then holds.
+Frame markers repeat every F words, F = 2^``frame_log2`` from 16 to 1024. Every
+search begins with an 8-cycle flush, in which each lane's read pointer is parked on
+its synchronized write pointer. A search starts after a core reset, after a lane
+reset (the flush runs once no lane is in reset), on ``realign``, after a hold
+timeout, after an underflow, and after a marker or fill flag with ``auto_realign``
+set. The flush outlasts a cleared write pointer crossing the synchronizer, so no
+word written before a lane reset is read. In the search each lane discards visible
+words until its marked word is at the head, and then holds.
 
-* The alignment is accepted when every lane holds and the first lane to hold has
-  held for at most two words (four core cycles).
-* If any lane has held for more than three words (six core cycles), every lane
-  searches again, whatever ``auto_realign`` says, and ``EVENTS[8]`` is set.
-* Two core cycles after the accept, the lanes are released together and read one
-  word every two core cycles in lockstep. The release delay leaves one word of fill
-  on the latest lane for drift.
-* Each lane's synchronized fill at release is recorded (``FILL``).
-* At every later marker, all lanes are checked in the same cycle. A lane is flagged
-  when its marked word is not at the head, when its synchronized fill has moved
-  more than one word from the recorded value, or when it exceeds 6 (the synchronizer
-  can lag the writer by two words, so a fill of 7 may already be an overwrite). A
-  flag sets ``EVENTS[4+N]`` and, with ``auto_realign`` set, restarts the search.
+* A timer starts in the first cycle in which any lane holds (cycle 0). The
+  alignment is accepted in a cycle in which every lane holds and the timer is at
+  most 4, so the last lane must hold within two words of the first.
+* If some lane holds and the timer reaches 6 without an accept, every lane flushes
+  and searches again, whatever ``auto_realign`` says, and ``EVENTS[8]`` is set.
+* After an accept in cycle a, the lanes wait in cycles a + 1 to a + 3 and read in
+  lockstep from cycle a + 4, one word every two core cycles. That first cycle is
+  even and takes samples 0 and 1 of the marked words. The wait leaves about one
+  word of fill on the latest lane for drift.
+* Each lane's fill is recorded in the first read cycle (``FILL``). The fill counts
+  the head word, so it is the synchronized write pointer minus the read pointer of
+  the word at the head.
+
+While the lanes flow, three checks run on every lane in the same cycle:
+
+* Marker. In every even cycle the head word's marker must equal "word count
+  modulo F is 0".
+* Fill. At every marked word after the first, the synchronized fill must not
+  exceed 6 and must be within one word of the recorded value. The synchronizer
+  can lag the writer by two words, so a fill of 7 may already be an overwrite.
+* Underflow. In every odd cycle the next word must already be covered by the
+  synchronized write pointer.
+
+A failed check pulses the lane's bit of ``EVENTS[7:4]``. A marker or fill flag
+restarts the search only with ``auto_realign`` set, and otherwise the lanes keep
+reading. An underflow always restarts it, because there is no qualified word to
+read.
 
 Lanes may arrive up to 1.5 lane periods (three core cycles) apart. A wrong frame
 arrives at least 2F - 4 core cycles after the right one, which is more than the
-six-cycle hold limit for any F above five words. The floor of 16 leaves margin.
+hold limit for any F above five words. The floor of 16 leaves margin. After the
+last reset release the lanes are aligned within about 4F + 40 core cycles.
 
 Correction path
 ~~~~~~~~~~~~~~~
@@ -167,34 +191,49 @@ Correction path
 Each slot computes y = sat16(((16x - offset) * gain) >>> 14 + inl(x)). The exact
 arithmetic is given in the interface specification. The seven stages are:
 
-1. input register, 16x - offset, table address (top seven bits of the
-   offset-binary code)
-2. table read, first half of the 16 x 17 gain multiply
-3. table data register, second half of the multiply
-4. product shift, slope times fraction
-5. interpolation sum
-6. INL add
+1. input register, offset-binary code, swap tokens
+2. table address (top seven bits of the code) to the macro, 16x - offset
+3. radix-4 Booth partial products of the 17 x 16 gain multiply, reduced to sum
+   and carry, and the table data register
+4. product add and shift by 14, half select, INL gate
+5. slope times fraction, added to base and product in carry-save form
+6. carry-propagate add and shift by 5
 7. saturation
 
 The table data is registered straight out of the macro, so the 240 ps derated read
-has a stage to itself.
+has a stage to itself. ``inl_enable`` is sampled with each sample as it enters
+stage 1.
 
 Coefficient and table swaps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Coefficients and tables are swapped by different means, so that a background
-update can never flip the INL tables.
+update can never flip the INL tables. Both take effect at a frame boundary, which
+is a cycle in which deskew presents a frame's first samples to the slots
+(``sample_frame`` and ``sample_valid`` both high).
 
 * A coefficient swap (from the sequencer, an estimator or the host) waits for the
-  next output frame boundary and then sends a commit token down the pipeline with
-  the samples. Each stage that uses a coefficient copies the shadow value into its
-  active copy when the token reaches it. The shadow keeps the latest values, so the
-  estimators always step from the set in use. The trims are loaded from the shadow
-  set in the same cycle as the token enters.
+  next boundary. In that cycle each slot's commit token enters with the samples,
+  and on the edge that ends it the active set is loaded from the shadow set as it
+  stood before that cycle's writes. Each slot loads its own copy as the token
+  passes, so the new set applies from the frame's first sample on every slot. The
+  active trims are the trim output registers, so ``s_laneN_trim`` changes on the
+  same edge. A request or a shadow write in the boundary cycle itself belongs to
+  the next boundary. Requests before one boundary merge into one commit.
+* The shadow set keeps the latest values, so the estimators always step from the
+  set in use. Shadow writes that meet are resolved per lane. In a cycle in which
+  the host writes any field of lane L, a calibration or estimator write to lane L
+  is dropped whole (all three fields), and a calibration write drops an estimator
+  write in the same way.
 * A table swap comes only from the host, after it has loaded a whole table into
-  the shadow half. It waits for the table write queue to drain and for the frame
-  boundary, and then flips the table half select, which travels with the samples in
-  the same way.
+  the shadow half. The table write queue is one entry deep (the write port
+  register), because the handshake admits at most one write every two cycles and
+  the port writes every cycle. The half select flips at a boundary in which the
+  write port is idle, and otherwise at the next one. It travels with the samples
+  like the token, and the table half status changes on the edge after the
+  boundary cycle. New table writes are held from the swap request until two
+  cycles after the flip, when the flipped sample has passed the table read of
+  every slot, so they land in the new shadow half.
 * The token and the select are replicated for every slot and stage, with keep
   attributes, so that every slot and every table read mux switches on the same
   sample index.
@@ -204,67 +243,99 @@ update can never flip the INL tables.
 Calibration
 ~~~~~~~~~~~
 
-The sequencer raises ``s_tone_en``, waits ``SETTLE`` core cycles, and has
-``capture`` write 512 samples per lane from the next frame marker (128 record words
-of four samples). It then drops the tone and runs the solver lane by lane.
+The sequencer raises ``s_tone_en`` and arms ``capture`` ``SETTLE`` + 1 core cycles
+later. The capture starts at the next frame word and writes 512 samples per lane
+(128 record words of four samples) in 256 consecutive valid cycles. A cycle without
+``sample_valid`` during the capture (``realign``, a lane reset or a flag) arms it
+again, and it starts over from record word 0 at the next frame word. Once the last
+word is written the sequencer drops the tone and runs the solver lane by lane.
 
 ``row_gen`` is a CORDIC cell in rotation mode. For lane L and record sample m it
 produces cos and sin of the tone phase at ADC sample n = 4m + L, that is
 ``PHASE_INC`` x n modulo 2^24 in 2^-24 turns. The rows [cos, sin, 1 | x] enter a
-triangular Givens array of nine ``cordic_cell`` units: boundary cells 11, 22 and 33
-in vectoring mode, internal cells 12, 13, 14, 23, 24 and 34 in rotation mode, each
-holding its R entry. A cell takes 24 micro-rotations, two gain-compensation steps,
-one load and one unload, so it accepts a row every 28 cycles.
+triangular Givens array of nine operations: boundary operations 11, 22 and 33 in
+vectoring mode, and internal operations 12, 13, 14, 23, 24 and 34 in rotation
+mode, each holding its R entry. An operation takes 24 micro-rotations, two
+gain-compensation steps, one load and one unload, so a cell accepts a row every
+28 cycles.
+
+* With ``SOLVER_CELLS`` = 9 every operation has its own ``cordic_cell``, and the
+  array takes a row every 28 cycles.
+* With ``SOLVER_CELLS`` = 3, the build (see Solver sizing), each cell runs three
+  operations ({11, 12, 13}, {14, 22, 23}, {24, 33, 34}) and the array takes a row
+  every 84 cycles.
 
 ``fit_unit`` back-substitutes R with a CORDIC cell in linear mode for the
 divisions, which gives a, b and c in x = c + a cos(theta) + b sin(theta). The
 amplitude is A = sqrt(a^2 + b^2) and the phase is atan2(-b, a), both by a CORDIC
-cell in vectoring mode. The results, the shadow coefficients and the trims follow
-the formats in the interface specification, and a coefficient swap commits them.
+cell in vectoring mode. Offset, amplitude and phase are rounded half up (a half is
+added before the final shift), the gain comes from a CORDIC division whose start
+value does the rounding, and the trim product is exact and floored. Every result
+saturates to its field. The formats are in the interface specification. The four
+lanes' calibration writes are issued in consecutive cycles, and one coefficient
+swap request follows them.
 
-.. list-table:: Solve time
+``SOLVE_CYCLES`` counts core cycles from the edge at which the array starts on
+lane 0's first row to the edge at which the sequencer issues lane 3's calibration
+write, one edge before lane 3's shadow set is written. It covers the four solves
+and fits, not the settle time or the capture. The count runs during a calibration
+and holds from its end until the next one starts.
+
+.. list-table:: Solve time, measured in RTL simulation (``FIGURE solve_cycles``, the same at every seed)
    :header-rows: 1
 
    * - Build
      - Cycles a row
-     - Rows (4 x 512)
-     - Row cycles
-     - Allowed for drain and fit
-     - Solve cycles, at most
+     - Row cycles (4 x 512 rows)
+     - Solve cycles
+     - Drain and fit
      - Cycles x cells
    * - 9 cells
      - 28
-     - 2,048
      - 57,344
-     - 2,656
-     - 60,000
-     - 540,000
-   * - 3 cells (folded)
+     - 58,716
+     - 1,372
+     - 528,444
+   * - 3 cells (folded, the build)
      - 84
-     - 2,048
      - 172,032
-     - 7,968
-     - 180,000
-     - 540,000
+     - 173,852
+     - 1,820
+     - 521,556
 
-The array drain between lanes is about three row times (84 cycles in the full
-build), and the fit about 200 cycles a lane, so about 1,100 of the 2,656 cycles are
-used. These are estimates until the bench reports ``FIGURE solve_cycles``.
+The locked goal is solve cycles times solver cells at most 540,000, so both builds
+meet it.
 
 Background estimators
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each ``estimator`` accumulates, over blocks of 2^B samples of its lane (both
-slots), the mean of y, the mean of abs(y), and the mean of sign(y[n]) x
-(y[n+1] - y[n-1]) with the neighbouring ADC samples. A block takes 2^(B-1) core
-cycles (512 at the reset value B = 10). The accumulators are 32 bits wide, which
-holds 2^14 samples of a 17-bit term.
+Each ``estimator`` takes the eight corrected samples at the output of
+``slot_correct`` (the words that leave on ``n_data`` one cycle later) with slot 0's
+valid and frame flags. Over blocks of 2^B samples of its lane (both slots, B =
+``block_log2``), it accumulates y, abs(y) and sign(y[n]) x (y[n+1] - y[n-1]) with
+the neighbouring ADC samples. Lane 0's first sample takes slot 7 of the previous
+word as its neighbour, and lane 3's second sample takes slot 0 of the next word.
 
-With ``bg_enable`` set, each block end writes active + step into the shadow set
-and requests a coefficient swap if any step is not zero. The loop is a bang-bang
-loop with a dead band, and it settles without toggling only when one step moves the
-estimate by less than twice the dead band. With the reset dead band of 16 (one LSB
-in the 1/16 LSB scale of y):
+* A block is 2^(B-1) consecutive valid words (512 at the reset value B = 10).
+* A word is used only when it and both neighbouring words are valid. The first
+  block starts at a frame word, and later blocks follow with no gap.
+* A word that is not usable ends the block, its partial sums are dropped, and the
+  next block starts at the next usable frame word.
+* B is read as each block starts, so a change applies from the next block.
+* The accumulators are 30 bits for y and abs(y) and 31 bits for the correlation,
+  which holds 2^14 samples of a 16-bit term and of a 17-bit difference.
+
+At a block end the mean and magnitude are the 16-bit slices of the sums shifted
+by B (a floor), and the correlation keeps 17 bits for the decisions. The four
+lanes compare against their mean without rounding (4 x own value against the sum,
+and 4 x dead band). With ``bg_enable`` set at the decision, every lane writes
+active + step into the shadow set, saturated to the field, and one coefficient
+swap is requested if any lane has a non-zero step. The decision rules are in the
+interface specification.
+
+The loop is a bang-bang loop with a dead band, and it settles without toggling only
+when one step moves the estimate by less than twice the dead band. With the reset
+dead band of 16 (one LSB in the 1/16 LSB scale of y):
 
 * an offset step s moves the lane mean by about s, so s must stay below 32.
 * a gain step g moves the mean magnitude by about mag x g / 16384, which for a
@@ -272,32 +343,43 @@ in the 1/16 LSB scale of y):
 * a trim step moves the phase correlation by an amount set by the bank's delay per
   trim LSB, which the chip team measures, and the same rule applies.
 
+The correlation is dominated by gain mismatch until the gains settle, so the trims
+first walk away and then return. A tone that is coherent with the block on a
+coarse phase grid makes the correlation jump, and a tone with few periods per
+block makes mean and correlation noisy at the reset dead band. We use a tone whose
+phase step per lane sample is an odd multiple of 2^-B turns.
+
 With ``bg_enable`` clear the estimators only update their status registers.
 
 Register port
 ~~~~~~~~~~~~~
 
-The port is a four-phase handshake. The cfg half registers ``w_req`` and, when it
-forwards a request, captures address, write flag and write data and holds them.
-The request level crosses into core through ``sync_2ff``. The core half copies the
-held bundle into its own registers when it sees the request rise, performs the
-access, holds the response and raises its acknowledge level. The cfg half
-synchronizes the acknowledge, captures read data and error, and raises ``w_ack``.
-``w_ack`` falls only after the master has dropped ``w_req`` and the core
-acknowledge has dropped in turn, so each request completes end to end.
+The port is a four-phase handshake. When the cfg half takes a request, it raises
+its request register and captures address, write flag and write data, which it
+holds until the next take. The request level crosses into core through
+``sync_2ff``. The core half copies the held bundle into its own registers when it
+starts the access, performs it, holds the response and raises its acknowledge
+level. The cfg half synchronizes the acknowledge, and on the edge at which it sees
+it high it drops its request register, captures read data and error, and raises
+``w_ack``. ``w_ack`` falls on the first ``w_clk`` edge that samples ``w_req`` low.
+The core acknowledge falls once core sees the request low.
 
-Three rules come from the handshake model, and the RTL must keep them:
+A register access reaches the registers in the third core cycle after core sees
+the request, and its acknowledge rises on the same edge. A table write completes
+when the write port takes it.
+
+Three rules come from the handshake model, and the RTL keeps them:
 
 * The core half drops the acknowledge of an access during which it saw the request
   low. This is how an access that a cfg reset has aborted completes in core
   without its acknowledge being taken for the next request.
-* After a core reset, the core half waits 24 core cycles before it takes a
-  request. A request that was performed before the reset is performed again after
-  it (the reset cleared its effect), and without the wait the response register
-  can be rewritten while the cfg half is still capturing it from the acknowledge of
-  the first performance.
-* The cfg half forwards a new request only while its synchronized acknowledge is
-  low.
+* After a core reset, the core half starts no access until the 32nd core edge
+  after its reset synchronizer releases (the model needs at least 20). A request
+  that was performed before the reset is performed again after it (the reset
+  cleared its effect), and without the wait the response register can be
+  rewritten while the cfg half is still capturing it from the acknowledge of the
+  first performance.
+* The cfg half takes a new request only while its synchronized acknowledge is low.
 
 Crossing plan
 -------------
@@ -361,27 +443,29 @@ Latency
 
 The four banks sample one frame at the same instants, but their lane clocks reach
 us up to 1.5 lane periods apart. Latency is therefore counted from the frame's
-arrival, which is the lane edge at which the last lane presents its marked word, to
-the core edge that launches the output word carrying the frame's first sample.
-After deskew every lane shares that word, so the latency is the same on every lane
-by construction.
+arrival A, which is the lane edge at which the last lane launches its marked word
+onto its pins, to the core edge that launches the output word carrying the frame's
+first sample. After deskew every lane shares that word, so the latency is the same
+on every lane by construction.
 
-.. list-table:: Latency budget
+.. list-table:: Latency budget, in core edges after A
    :header-rows: 1
 
    * - Step
-     - Core cycles
-   * - pin to FIFO entry (one lane period)
+     - Core edges
+   * - lane capture, one lane period after A (the entry and the Gray pointer)
      - 2
-   * - write pointer through the synchronizer (up to three edges)
-     - 3
-   * - fill compare
-     - 1
-   * - read register
-     - 1
-   * - drift margin (release delay, one word of fill)
+   * - pointer synchronizer, two stages
      - 2
-   * - word slot (the first half waits for the even cycle)
+   * - binary write pointer register
+     - 1
+   * - search sees the marked word and accepts
+     - 1
+   * - release wait
+     - 2
+   * - first lockstep read
+     - 1
+   * - sample slot register (deskew's share ends here, D = 10)
      - 1
    * - correction pipeline
      - 7
@@ -390,11 +474,16 @@ by construction.
    * - total
      - 18
 
+The two lane-capture edges and the first synchronizer edge depend on the phase of
+the core clock against the lane clock. Deskew's share of 10 edges was the same at
+every one of 280 random power-ups in RTL simulation of the input side, because an
+RTL synchronizer resolves in a fixed cycle. In silicon a synchronizer can take one
+more edge, so the latency from A must be the same value D or D + 1 at every
+power-up.
+
 Counted from its own pins, an earlier lane adds its lead of at most 1.5 lane
 periods, three core cycles, which gives 21. The specification's limit is 25, so
-every lane has four cycles of margin. The synchronizer's sampling phase can move
-the figure by one cycle between power-ups, so the latency from the frame's arrival
-must be the same value D or D + 1 at every power-up.
+every lane has four cycles of margin.
 
 Timing budgets
 --------------
@@ -488,30 +577,31 @@ channel of at least 5 um on its pin side for the buffers that remain.
 Floorplan
 ---------
 
-The die is a 1.6:1 rectangle with its long edges north and south. Data enters
-south and leaves north, so the block is laid out in columns, one per lane, with the
-register port west and the calibration east.
+The die is 240.2 x 150.1 um (556 rows of 0.27 um, width 1.6 times the height on
+the 54 nm grid), with its long edges north and south. The core keeps five rows of
+margin for the pins on every side, which leaves 237.5 x 147.4 um. Data enters
+south and leaves north, so the block is laid out in columns, one per lane, with
+the register port west and the calibration east.
 
 ::
 
-                          north: n_data by lane column, n_valid and n_frame in the middle
-   +------+------------+------------+------------+------------+-----------------------+
-   | cfg  | out regs   | out regs   | out regs   | out regs   | sequencer             |
-   | port | slots 0, 4 | slots 1, 5 | slots 2, 6 | slots 3, 7 | estimators            |
-   | reg- |[T0]    [T4]|[T1]    [T5]|[T2]    [T6]|[T3]    [T7]| solver array          |
-   | file |  slot logic|  slot logic|  slot logic|  slot logic|                       |
-   | swap |  deskew, FIFO read sides, swap select fan-out     | capture               |
-   | ctrl | lane 0 rx  | lane 1 rx  | lane 2 rx  | lane 3 rx  | [R0][R1]   [R2][R3]   |
-   |      | trim 0     | trim 1     | trim 2     | trim 3     |                       |
-   +------+------------+------------+------------+------------+-----------------------+
-    west    south: s_lane0 to s_lane3 under their columns,                   east: scan
-            core_clk, core_rst_n and s_tone_en in the middle
-           |<-------- M7 bands at 1/9, 4/9 and 7/9 of the width -------->|
+                       north: n_data above the lane columns, n_valid and n_frame at mid-edge
+   +------+-------------+-------------+-------------+-------------+-------------------------+
+   | cfg  | out regs    | out regs    | out regs    | out regs    | sequencer, estimators,  |
+   | port | [T0]   [T4] | [T1]   [T5] | [T2]   [T6] | [T3]   [T7] | solver array, fit unit  |
+   | reg- |  slot logic |  slot logic |  slot logic |  slot logic |                         |
+   | file |  deskew, FIFO read sides, swap select fan-out         | capture                 |
+   | swap | lane 0 rx   | lane 1 rx   | lane 2 rx   | lane 3 rx   | [R2]  [R3]              |
+   | ctrl | trim 0      | trim 1      | trim 2      | trim 3      | [R0]  [R1]              |
+   +------+-------------+-------------+-------------+-------------+-------------------------+
+    west    south: s_laneN pins under lane column N, core_clk, core_rst_n      east: scan and
+            and s_tone_en at mid-edge                                             test pins
 
-The column widths follow the area of their units (see Area): about 10 um west,
-about 25 um for each lane column and about 80 um east at the first outline of
-190 x 120 um. The floorplan script derives them from the outline, so that they
-scale when the outline is fixed.
+The floorplan script derives the columns from the core width: 6% for the register
+port (14.2 um), 12.5% for each lane column (29.7 um, from x = 15.6 to 134.3 um), and
+the remaining 104.5 um for the calibration column. Only the macros and pins are
+fixed. The placer arranges the logic, and the macro and pin positions pull each
+unit into its column.
 
 Macros
 ~~~~~~
@@ -527,38 +617,45 @@ Macros
    * - table of slot k, k = 0 to 3
      - ``fakeregfile_128x64``
      - 8.36 x 33.6
-     - west side of lane column k, upper half
+     - 1.08 um inside the west side of lane column k
      - MY (pins face east)
    * - table of slot k + 4
      - ``fakeregfile_128x64``
      - 8.36 x 33.6
-     - east side of lane column k, upper half
+     - 1.08 um inside the east side of lane column k
      - R0 (pins face west)
-   * - records 0 and 2
+   * - records 0 and 1
      - ``fakeram7_128x64``
      - 16.72 x 21.6
-     - east column, south, left of each pair
+     - south-west corner of the calibration column, y = 7.35 um
      - MY (pins face east)
-   * - records 1 and 3
+   * - records 2 and 3
      - ``fakeram7_128x64``
      - 16.72 x 21.6
-     - east column, south, right of each pair
-     - R0 (pins face west)
+     - above records 0 and 1, y = 34.95 um
+     - MY (pins face east)
 
 Both masters have every signal pin on one long edge (the west edge in R0, on M4) and
-obstruct M1 to M4. The tables stand upright with their pins facing the slot logic
-between them, so the two pin sides share one channel of about 8 um in the middle of
-the column. The records are paired the same way around the capture channel. Each
-macro has a halo of 2 um on its other sides.
+obstruct M1 to M4. The tables stand upright with their tops 16 um below the core's
+north edge, which leaves room for the output register row. Their pins face the slot
+logic between them, so the two pin sides share one channel of 10.8 um in the middle
+of the column. The records form a 2 x 2 group with 6 um between columns and rows,
+starting 1.08 um inside the calibration column and 6 um above the core's south
+edge, with their pins turned east towards the solver. Rows stop 1.08 um (four rows)
+short of every macro, and the same halo bounds the macro power grid. The script
+finds the macros by master and places them in instance-name order, which follows
+the slot and lane numbers.
 
 Pins
 ~~~~
 
-* North and south pins are on M5, west and east pins on M4 or M6. No pin is on M7.
+* North and south pins are on M5, west and east pins on M4. No pin is on M7.
+  Pins are at least 0.192 um apart.
 * ``n_data[16k+15:16k]`` and ``n_data[16(k+4)+15:16(k+4)]`` sit above lane column k,
-  with ``n_valid`` and ``n_frame`` in the middle of the north edge.
-* Every ``s_laneN_*`` pin sits under lane column N. ``core_clk``, ``core_rst_n``
-  and ``s_tone_en`` sit in the middle of the south edge, between lanes 1 and 2.
+  with ``n_valid`` and ``n_frame`` within 3 um of the middle of the north edge.
+* Every ``s_laneN_*`` pin (clock, reset, data, marker and trim) sits under lane
+  column N. ``core_clk``, ``core_rst_n`` and ``s_tone_en`` sit within 3 um of the
+  middle of the south edge (x = 117 to 123 um), which lies under lane column 3.
 * ``w_*`` pins are on the west edge, scan and test pins on the east edge.
 
 There are 497 signal pins: 130 north, 247 south, 86 west and 34 east.
@@ -566,12 +663,13 @@ There are 497 signal pins: 130 north, 247 south, 86 west and 34 east.
 Routing layers
 ~~~~~~~~~~~~~~
 
-Signal routing uses M1 to M7. The top reserves a third of M7 in three vertical
-bands, each a ninth of the width, starting at 1/9, 4/9 and 7/9 of the width (x from
-21.1 to 42.2, 84.4 to 105.6 and 147.8 to 168.9 um on a 190 um outline). We obstruct
-M7 in the bands for both routers and for the power grid. The output bus, the table
-reads and the Gray pointers cross the block vertically, so they use M5 where a band
-covers their column.
+Signal routing uses M2 to M7, and M1 carries only cell pins and rails. Clock nets
+are routed on M4 to M7. The top reserves a third of M7 in three vertical bands,
+each a ninth of the die width, starting at 1/9, 4/9 and 7/9 of the width. On this
+die they run from x = 26.7 to 53.4, 106.8 to 133.4 and 186.8 to 213.5 um, over the
+full height. The floorplan script obstructs M7 in the bands for both routers. The
+output bus, the table reads and the Gray pointers cross the block vertically, so
+they use M5 where a band covers their column.
 
 .. list-table:: Routing grid
    :header-rows: 1
@@ -595,19 +693,19 @@ covers their column.
    * - M4
      - horizontal
      - 48
-     - signal, macro pins, west and east pins
+     - signal, clock, macro pins, west and east pins
    * - M5
      - vertical
      - 48
-     - signal, north and south pins, straps
+     - signal, clock, north and south pins, straps
    * - M6
      - horizontal
      - 64
-     - signal, west and east pins, straps
+     - signal, clock, straps
    * - M7
      - vertical
      - 64
-     - signal outside the bands, via landings
+     - signal and clock outside the bands, straps
    * - M8
      - horizontal
      - 80
@@ -620,13 +718,39 @@ covers their column.
 Power grid
 ~~~~~~~~~~
 
-* M1 and M2 rails follow the rows.
-* M5 and M6 straps carry the supply across the cell area, and M5 straps pass over
-  the macros and join their M4 supply pins.
-* M8 and M9 straps form the upper mesh, and the block's supply pins are its M9
-  straps.
-* Vias from M6 to M8 land on M7 only outside the reserved bands, and no supply
-  wire lies on M7 inside them.
+.. list-table:: Core grid
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Kind
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails on the cell rows
+   * - M5
+     - 0.12
+     - 5.4
+     - straps
+   * - M6
+     - 0.288
+     - 5.4
+     - straps
+   * - M7
+     - 0.544
+     - 10.8
+     - straps, outside the bands only
+   * - M8, M9
+     - 1.6
+     - 21.6
+     - mesh, the M9 straps are the supply pins
+
+* Vias join M1 to M2, M2 to M5, and every pair from M5 to M9. The M7 straps carry
+  the M6 to M8 vias and are cut where the M7 obstruction of a band lies.
+* The macros bring their supply on M4. A macro grid of M5 straps (0.12 um wide,
+  2.16 um pitch) crosses each macro within its 1.08 um halo and joins the M6 straps
+  of the core grid.
 * Static IR drop stays under the block's share of the 2% per rail (see the
   integration notes) with 3 mW per record macro and 4 mW per table macro.
 
@@ -648,12 +772,15 @@ Scan
 
 Scan uses 16 chains, stitched by placement: chains 0 to 3 are the lanes, chain 4
 is cfg, and chains 5 to 15 are core. No chain crosses a clock domain, and none ends
-on a synchronizer's first stage. Clock gates are ICG cells with SE on ``scan_en``.
+on a synchronizer's first stage. The floorplan script turns every plain flop into
+its scan twin. The 20 reset-synchronizer flops keep their asynchronous clear and
+stay off the chains, because ASAP7 has no scan flop with one. Clock gates are ICG
+cells with SE on ``scan_en``.
 
 Area
 ----
 
-.. list-table:: Units (instances are estimates)
+.. list-table:: Units as planned (instances are estimates)
    :header-rows: 1
 
    * - Unit
@@ -695,6 +822,19 @@ Area
 
 This is before clock tree, hold and repair buffers.
 
+The first synthesis of the full top, with ``SOLVER_CELLS`` = 9, counted 70,533
+logic cells (buffers and ties aside), 40% above this plan (run record "First
+synthesis cell count"). The largest misses are:
+
+* the estimators, about 4,260 cells each against 900
+* the solver (``qr_array``, ``row_gen`` and ``fit_unit``), 47% above its 16,800
+
+``slot_correct`` came in close, about 2,180 cells each against 2,300. The plan
+counted function and missed the timing structure that a 941 ps clock needs: control
+registers replicated to cut fan-out (the swap tokens, half selects and pending
+flags are kept per slot), Kogge-Stone adders where a ripple carry does not fit in a
+stage, and Booth-recoded multipliers with carry-save trees split over two stages.
+
 .. list-table:: Macro area (from the LEFs)
    :header-rows: 1
 
@@ -719,50 +859,52 @@ This is before clock tree, hold and repair buffers.
      - 12
      - 3,691.8
 
-The first outline comes from an average cell of about 0.134 um2 in the synthesized
-netlist (a sixth of the cells are scan flops of 0.36 um2, the rest average 0.09
-um2) and about 21% growth from the scan netlist to the routed design (hold buffers
-on the macro pins, shift hold buffers, trees and repair):
+The outline was first sized from the plan (50,400 instances of about 0.134 um2,
+21% growth to the routed design, macros, 52%), which gave about 190 x 120 um.
+The first synthesis gave 10,500 um2 of cells with scan flops and 3,700 um2 of
+macros, which would have started placement near 60% in that outline. The outline
+was therefore enlarged before the first placement:
 
-.. list-table:: First outline
+.. list-table:: First placed outline
    :header-rows: 1
 
    * - Item
-     - um2
-   * - standard cells, synthesized (50,400 x 0.134)
-     - 6,750
-   * - standard cells and taps, routed (x 1.21)
-     - 8,165
-   * - macros
-     - 3,692
-   * - total at the routed first pass
-     - 11,857
-   * - core at 52% (11,857 / 0.52)
-     - 22,800
-   * - outline (1.58:1)
-     - 190 x 120 um
+     - Value
+   * - die
+     - 240.2 x 150.1 um (1.6:1)
+   * - core
+     - 237.5 x 147.4 um, 35,011 um2
+   * - placed area, nine solver cells (placement 1)
+     - 14,504 um2, 41%
+   * - placed area, three solver cells (placement 3, run 3b)
+     - 13,317 um2, 38%
 
-Sized from the synthesized netlist alone, the same 52% would end 10 to 15 points
-higher after routing. The outline is therefore fixed at RTL freeze from the routed
-first pass, so that standard cells (hold, scan and tree buffers included), taps and
-macros fill 52% of the core, and it then joins the limits.
+Placed utilization counts standard cells with scan flops, clock gates, taps and
+repair buffers, and the macros, before clock trees and hold buffers. These take
+the rest of the room up to 52%. Sized from the synthesized netlist alone, the same
+52% would end 10 to 15 points higher after routing. The outline is therefore fixed
+at RTL freeze from the routed first pass, so that standard cells (hold, scan and
+tree buffers included), taps and macros fill 52% of the core, and it then joins
+the limits.
 
 Solver sizing
 -------------
 
 The solver's cell count is the size knob. The cell count (logic cells of the
 synthesized netlist, buffers and ties aside) is taken at the first synthesis with
-``SOLVER_CELLS`` = 9, and the folded build is synthesized alongside it. Both counts
-go into the run record, and ``SOLVER_CELLS`` is frozen at the value whose count
-comes nearest 50,000.
+``SOLVER_CELLS`` = 9, and ``SOLVER_CELLS`` is set to the build whose count comes
+nearest 50,000.
 
-The folded build gives each of its three cells three of the nine array operations
-({11, 12, 13}, {14, 22, 23}, {24, 33, 34}), so it takes a row every 84 cycles, and
-it saves about 8,400 cells. Nine cells are therefore kept unless the first
-synthesis comes in above about 54,200. The locked goal is solve cycles times solver
-cells at most 540,000, which holds each build to its own rate (60,000 cycles with
-nine cells, 180,000 with three), so the rule can never choose a build that misses
-it.
+* Nine cells counted 70,533 (run record "First synthesis cell count").
+* The folded array saves about 10,000 cells (``qr_array`` is 16,789 logic cells
+  with nine cells and 6,776 with three), which gives about 60,500 for three cells.
+
+Three cells come nearer 50,000, so ``SOLVER_CELLS`` = 3 is the build, and it is
+the default of the top and of the flow. Both counts exceed the plan's estimate, for
+the reasons given under Area. The locked goal is solve cycles times solver cells at
+most 540,000, which holds each build to its own rate. The folded build measures
+173,852 solve cycles (521,556 cell-cycles) and the full build 58,716 (528,444), so
+the rule could not choose a build that misses the goal.
 
 Formal models
 -------------
@@ -784,18 +926,30 @@ returned belongs to the access acknowledged, that the bundle is never copied whi
 it settles, that the core never performs a request twice between core resets, and
 that, once resets stop, every request can complete and the port can return to idle.
 
+The model follows the RTL's cfg half: the request register falls on the edge
+that takes the acknowledge, and ``w_ack`` falls on the first edge with ``w_req``
+low. The core half waits 31 edges after its reset synchronizer releases and starts
+the first access on the 32nd, as the RTL does. The model passes with 1,159,516
+states in 53 s.
+
 Decisions that the model forced:
 
 * Without the drop of an acknowledge whose request fell during the access, a cfg
   reset during a long access (a table write held by a pending swap) lets the
   acknowledge of the old access complete the next request, with the old access's
   data.
-* Without the 24-cycle wait after a core reset (16 fails, 20 passes), the cfg half
-  can capture the response register while core rewrites it for the repeated access.
+* Without the wait after a core reset, the cfg half can capture the response
+  register while core rewrites it for the repeated access. A wait of 16 edges
+  fails, 20 passes, and the RTL waits 31.
 * The cfg half's own reset must last two cfg edges. With one edge, a stale
-  acknowledge can complete the next request even with the forwarding rule.
+  acknowledge can complete the next request.
 * The master is taken to reset its side of the handshake with ``w_rst_n``. A
   request still held after the reset is a new request.
+
+The forwarding rule (take a request only while the synchronized acknowledge is
+low) is not needed in the model. With the 8.5:1 clock ratio and a two-edge cfg
+reset, the core acknowledge has always dropped before the next request arrives. We
+keep it in the RTL, because it costs one gate and does not depend on the ratio.
 
 Left out: the register contents (a request is known only by its tag), error
 responses, the table write queue and swaps (only as an access of any length), and
@@ -817,6 +971,8 @@ marked words at the head and never on different frames, that no word leaves with
 on both lanes, that core never reloads a read pointer older than the lane reset, and
 that, once resets stop, the lanes are always released again.
 
+The model passes with 4,139,352 states in 145 s.
+
 Decisions that the model forced:
 
 * A search, after a reset, a hold timeout or a fill flag, starts from the
@@ -836,6 +992,20 @@ Left out: lanes 2 and 3 (two lanes show every pairwise hazard), the host
 clear, the data bits and the correction pipeline behind the read register, and
 F above 8 (larger F only moves the wrong frame further away). Drift is faster than
 real phase wander, which makes the checks harder to pass, not easier.
+
+The model is more abstract than the RTL in four places, and each was left as it
+is because the RTL only adds delay or checks:
+
+* It reloads the read pointer in the cycle a search starts, where the RTL parks
+  it for the 8-cycle flush.
+* Its synchronized pointer is two edges behind the writer, where the RTL adds the
+  binary pointer register as a third.
+* Its first lockstep read falls three cycles after the accept, one cycle earlier
+  than the RTL's. We take this cycle to offset the RTL's extra pointer register
+  in the fill at release, which the model does not check.
+* It checks markers only at marked words and has no underflow restart. The RTL
+  also checks the marker of every word and restarts on an underflow, which the
+  model shows cannot happen with ``auto_realign`` set.
 
 Verification
 ------------
