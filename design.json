@@ -97,11 +97,22 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 40,
-  "timescale": "1ps/1ps",
+  "seconds": 20,
   "plusargs": [
-   "+test=workload"
-  ]
+   "+test=workload",
+   "+test=calibration",
+   "+test=correction",
+   "+test=latency",
+   "+test=resets",
+   "+test=regport",
+   "+test=swaps",
+   "+test=background",
+   "+test=align",
+   "+test=drift",
+   "+test=calibration +case=2",
+   "+test=calibration +case=3"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/spec.rst",
  "model": "model/kcal_model.py",

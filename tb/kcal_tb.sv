@@ -1443,7 +1443,7 @@ module kcal_tb;
       lane_rst_n[l] = 1'b0;
       start = core_cycle;
       drops = valid_drops;
-      repeat (3) @(posedge lane_clk[l]);
+      repeat (5) @(posedge lane_clk[l]);
       @(posedge w_clk);
       #(CFG_PERIOD - 0.4);
       lane_rst_n[l] = 1'b1;
@@ -2130,7 +2130,7 @@ module kcal_tb;
           command(CMD_REALIGN);
         end else begin
           lane_rst_n[round == 0 ? 0 : 2] = 1'b0;
-          #(lane_period * 2.0);
+          #(lane_period * 4.5);
           lane_rst_n[round == 0 ? 0 : 2] = 1'b1;
         end
         searches++;
