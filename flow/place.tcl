@@ -24,13 +24,14 @@ global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 
 # SCAN ENABLE TREE
 # scan_en reaches about 10,000 SE pins of scan flops and clock gates, and
-# timing-driven placement leaves it a slew-driven tree up to seven buffers
-# deep. That tree is removed. The SE pins of each clock domain are split by
-# recursive bisection into compact groups, each driven by a buffer at its
-# centroid, and the buffers are grouped again until one root is left. The
-# register port's SE pins are timed on core_clk across the 700 ps crossing
-# bound, 230 um from the port, so their groups hang on a repeater chain
-# straight from the port buffer.
+# timing-driven placement leaves it a slew-driven tree several thousand
+# buffers large. That tree is removed. The SE pins of each clock domain are
+# split by recursive bisection into compact groups, each driven by a buffer at
+# its centroid, and the buffers are grouped again until one root is left. The
+# register port's SE pins are timed on core_clk under the 700 ps crossing
+# bound, 230 um from the port, so they hang on a repeater chain straight from
+# the port buffer, and one buffer beside the port buffer drives the other
+# roots.
 proc scan_enable_net {} {
   set port_net [[ord::get_db_block] findNet scan_en]
   set port_buffer [[lindex [$port_net getITerms] 0] getInst]
@@ -71,9 +72,9 @@ proc pin_groups {pins limit} {
     [pin_groups [lrange $sorted $half end] $limit]]
 }
 
-proc build_tree {net pins name levels depth} {
+proc build_tree {net pins name levels} {
   set level 0
-  while {[llength $pins] > 1 && $level < $depth} {
+  while {[llength $pins] > 1} {
     lassign [lindex $levels [expr {min($level, [llength $levels] - 1)}]] limit cell
     set inputs {}
     foreach group [pin_groups $pins $limit] {
@@ -127,7 +128,7 @@ set levels {{16 BUFx4f_ASAP7_75t_L} {12 BUFx6f_ASAP7_75t_L} {8 BUFx12f_ASAP7_75t
 set roots {}
 dict for {clock pins} $domains {
   if {$clock ne "cfg_clk"} {
-    lappend roots {*}[build_tree $scan_enable $pins scan_enable_$clock $levels 10]
+    lappend roots {*}[build_tree $scan_enable $pins scan_enable_$clock $levels]
   }
 }
 set port_buffer [pin_location [get_pins -of_objects $scan_enable -filter "direction == output"]]

@@ -44,6 +44,10 @@ We found three separate causes.
   ``qr_array`` through the sequencer, ``row_gen`` and back into the cell start
   flags, 24 cells deep with no register. Nothing repaired setup.
 
+In the run table, ``wns_ps`` is the worst setup slack of the functional mode
+at SS, and ``drc`` counts slew, capacitance and fanout violations, since
+nothing is routed at this stage.
+
 Fix
 ---
 

@@ -15,8 +15,8 @@ own:
   ``BUFx12f``, ``BUFx16f``) until one root is left, and one ``BUFx16f`` next
   to the port buffer drives the five roots.
 - The register port's pins hang on a chain of ``BUFx16f`` repeaters, 75 um
-  apart, straight from the port buffer to their centroid, with no other load
-  on the port buffer.
+  apart, straight from the port buffer to their centroid. The port buffer
+  drives only this chain and the buffer that feeds the five roots.
 
 The rest of the flow is as in placement 2. Run 3a is the RTL at nine solver
 cells, run 3b the RTL three minutes later with ``SOLVER_CELLS`` = 3, which
@@ -71,6 +71,24 @@ The worst register path of run 3a runs from the ``dead_band`` register in the
 regfile to the dead-band compare of estimator 0, with 340 ps of fan-out
 buffering across the die. The paths into lane SE pins are timed over one
 core period and had 30 ps or more.
+
+Repeats and checks
+------------------
+
+Runs 4 and 5 repeated run 3b on the committed RTL (763942e) after changes to
+the report section and comments of the placement script, and gave the same
+figures to the last digit. On run 5's database ``make check-floorplan``
+passed (38.0% utilization, 9,879 scan flops, 20 reset synchronizer flops, no
+plain flop) and ``make ci-early`` gave SIGNOFF PARTIAL with lock, placement,
+constrained, exceptions and sdc passed. ``make check-floorplan-case`` still
+caught every fault of the broken database. No cell is SLVT (60,759 LVT and
+8,939 RVT). ``runs/place.png`` shows run 4, with the units in colour.
+
+The flow through placement took 12.8 minutes at 8 threads in run 3b
+(synthesis 1.2, floorplan 0.2, power grid 1.1, placement 10.3). Runs 4 and
+5 reran placement only. Placement alone took between 6 and 15 minutes,
+depending on the load of the machine, and most of it is timing-driven global
+placement.
 
 What was not checked
 --------------------
