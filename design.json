@@ -124,8 +124,7 @@
  "flow": {
   "config": "flow/flow.mk",
   "sdc": [
-   "constraints/kcal_func.sdc",
-   "constraints/kcal_shift.sdc"
+   "constraints/kcal_func.sdc"
   ]
  },
  "goal": null,

@@ -35,5 +35,47 @@ reason = "scan chains are stitched by placement after synthesis"
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["s_lane0_rst_n", "s_lane1_rst_n", "s_lane2_rst_n", "s_lane3_rst_n", "core_rst_n", "w_rst_n"]
-reason = "reset ports are asynchronous outside pins, each taken through its own reset synchronizer"
+from = ["g_lane_rx[*].u_lane_rx.wr_gray"]
+reason = "Gray write pointer of each lane FIFO, two stages into core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane_rx[*].u_lane_rx.words"]
+reason = "FIFO entries are read only once the synchronized write pointer covers them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.cfg_req_q"]
+reason = "register port request level into core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.cfg_addr_q", "u_cfg_port.cfg_wdata_q", "u_cfg_port.cfg_write_q"]
+reason = "address, write flag and write data are held while the request is up"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.core_ack_q"]
+reason = "register port acknowledge level back into cfg"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.core_rdata_q", "u_cfg_port.core_err_q"]
+reason = "read data and error are held while the acknowledge is up"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "w_rst_n", "s_lane0_rst_n", "s_lane1_rst_n", "s_lane2_rst_n", "s_lane3_rst_n"]
+reason = "reset ports are asynchronous pins, each taken through its own reset synchronizer, the lane resets into core as well"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "w_rst_n", "s_lane0_rst_n", "s_lane1_rst_n", "s_lane2_rst_n", "s_lane3_rst_n"]
+reason = "test_mode bypasses the reset synchronizers so that the tester drives reset from the port"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en", "test_mode"]
+reason = "test controls that stay constant in functional operation and change only with the clocks stopped"
