@@ -145,6 +145,7 @@ module kcal_tb;
   longint      hist_word [4][HIST];
   real         hist_time [4][HIST];
   longint      hist_cycle [4][HIST];
+  longint      hist_edge [4][HIST];      // last core edge before the lane edge that writes the word
 
   // VECTORS
   logic [63:0] correction_vec [0:CORRECTION_DATA + 4 * CORRECTION_SAMPLES - 1];
@@ -198,6 +199,8 @@ module kcal_tb;
   longint frames_checked = 0;
   longint frames_skipped = 0;
   bit     prev_valid = 1'b0;
+  longint flush_start = 0;           // earliest core edge at which the last search can have started
+  int     release_slack = 1000;      // smallest margin of a released frame over the flush
   real    last_core_edge = 0.0;
   longint valid_fall_cycle = 0;
   int     valid_drops = 0;
@@ -425,6 +428,7 @@ module kcal_tb;
         lane_clk[n] = 1'b0;
         if (t_edge > $realtime) #(t_edge - $realtime);
         lane_clk[n] = 1'b1;
+        hist_edge[n][slot] = core_cycle;
         word++;
         t_edge = t_edge + lane_period * (1.0 + lane_drift[n]);
       end
@@ -503,6 +507,7 @@ module kcal_tb;
   // Handshake rules seen from the master: w_ack only answers a request, and never drops before it.
   logic cfg_req_q = 1'b0;
   logic cfg_ack_q = 1'b0;
+  int   ack_rises = 0;
   always @(posedge w_clk) begin
     if (w_rst_n === 1'b1 && cfg_ack_q === 1'b0 && w_ack === 1'b1 && cfg_req_q !== 1'b1) begin
       fail("w_ack rose without w_req");
@@ -510,6 +515,7 @@ module kcal_tb;
     if (w_rst_n === 1'b1 && cfg_ack_q === 1'b1 && w_ack === 1'b0 && w_req === 1'b1 && cfg_req_q === 1'b1) begin
       fail("w_ack dropped while w_req was still high");
     end
+    if (cfg_ack_q === 1'b0 && w_ack === 1'b1) ack_rises++;
     cfg_req_q <= w_req;
     cfg_ack_q <= w_ack;
   end
@@ -985,6 +991,23 @@ module kcal_tb;
     else evaluate_decode(count, first_cycle, first_index);
   endtask
 
+  // A search starts with an 8-cycle flush that parks every read pointer on its synchronized write pointer,
+  // which runs through two synchronizer stages and a binary register. A marked word written by edge
+  // flush_start + 5 is therefore parked, and no lane may be released on it. The check allows one edge less,
+  // for a lane edge that meets a core edge. flush_start comes from the fall of n_valid, which trails the
+  // flush start by the 7 + 1 cycles of the correction and output stages.
+  task automatic check_release_frame(input longint word);
+    longint written;
+    for (int l = 0; l < 4; l++) begin
+      written = hist_edge[l][int'(word % HIST)] + 1;
+      if (written - flush_start < release_slack) release_slack = int'(written - flush_start);
+      if (written < flush_start + 5) begin
+        fail($sformatf("lanes released on lane word %0d, whose marked word lane %0d wrote at core edge %0d, within the flush that started at edge %0d",
+                       word, l, written, flush_start));
+      end
+    end
+  endtask
+
   always @(posedge core_clk) begin : output_monitor
     longint word;
     longint frame_words;
@@ -996,10 +1019,12 @@ module kcal_tb;
       stash_count = 0;
       frame_fill = 0;
       prev_valid = 1'b0;
+      flush_start = core_cycle - 9;
     end else begin
       if (n_valid === 1'b1 && n_frame !== 1'b0 && n_frame !== 1'b1) fail("n_frame unknown with n_valid high");
       if (n_valid === 1'b1) begin
         valid_words++;
+        if (!prev_valid && n_frame !== 1'b1) fail("first valid word after n_valid was low has no n_frame");
         if (^n_data === 1'bx) fail("n_data unknown with n_valid high");
         if (n_frame === 1'b1) begin
           word = frame_for_launch(last_core_edge);
@@ -1012,6 +1037,7 @@ module kcal_tb;
               end
               evaluate(frame_fill, frame_first_cycle, 2 * frame_word);
             end else begin
+              if (mode != MODE_OFF) check_release_frame(word);
               // words that came before the first marker belong to the previous frame
               if (stash_count > 0) begin
                 for (int i = 0; i < stash_count; i++) buffer_word(i, stash[i], 2 * word - stash_count + i);
@@ -1049,6 +1075,7 @@ module kcal_tb;
         if (prev_valid) begin
           valid_fall_cycle = core_cycle;
           valid_drops++;
+          flush_start = core_cycle - 9;
           if (synced) evaluate(frame_fill, frame_first_cycle, 2 * frame_word);
           else if (stash_count > 0) fail($sformatf("%0d valid words without any n_frame", stash_count));
         end
@@ -1209,6 +1236,30 @@ module kcal_tb;
       end
       reg_read(A_STATUS, status);
     end
+  endtask
+
+  task automatic check_fill(input string what);
+    logic [31:0] data;
+    reg_read(A_FILL, data);
+    for (int l = 0; l < 4; l++) begin
+      if (data[4 * l +: 4] < 4'd1 || data[4 * l +: 4] > 4'd6) fail($sformatf("%s: FILL 0x%08h, lane %0d fill at release out of 1..6", what, data, l));
+    end
+  endtask
+
+  // Drop w_req after w_ack and wait for w_ack to fall, as reg_access does.
+  task automatic finish_access(input string what);
+    int count;
+    w_req <= 1'b0;
+    count = 0;
+    do begin
+      @(posedge w_clk);
+      count++;
+      if (count > 4000) begin
+        fail($sformatf("%s: w_ack stuck high", what));
+        finish_bench();
+      end
+    end while (w_ack !== 1'b0);
+    last_access_end = $realtime;
   endtask
 
   task automatic random_shadow(input int offset_range, input int gain_low, input int gain_high, input int trim_range);
@@ -1507,7 +1558,104 @@ module kcal_tb;
       reg_write(A_SETTLE, 32'd256);
       if (valid_drops != drops_cfg) fail("n_valid dropped during a cfg reset");
     end
+
+    // a request held across the cfg reset release is taken on the same edge as one raised after the
+    // synchronizer has released, two w_clk edges after the port
+    for (int round = 0; round < 2; round++) begin
+      int held_edges;
+      int late_edges;
+      cfg_release_probe(1'b1, round, held_edges);
+      cfg_release_probe(1'b0, round, late_edges);
+      if (held_edges != late_edges) begin
+        fail($sformatf("cfg reset release: w_ack %0d edges after the release for a request held across it, %0d for one raised at the second edge",
+                       held_edges, late_edges));
+      end
+    end
+
+    // core reset at each point of a read of CTRL: the old or the reset value, and exactly one w_ack
+    for (int offset = 1; offset <= 20; offset++) begin
+      logic [31:0] value;
+      int rises;
+      int count;
+      value = (offset % 2 == 1) ? 32'h00000C40 : 32'h00000B40;
+      reg_write(A_CTRL, value);
+      rises = ack_rises;
+      @(posedge w_clk);
+      w_addr  <= A_CTRL;
+      w_write <= 1'b0;
+      w_wdata <= 32'h0;
+      w_req   <= 1'b1;
+      fork
+        begin
+          repeat (offset) @(posedge core_clk);
+          #(0.2);
+          core_rst_n = 1'b0;
+          @(posedge core_clk);
+          #(0.1);
+          sets_reset();
+          repeat (5) @(posedge core_clk);
+          #(0.2);
+          core_rst_n = 1'b1;
+        end
+        begin
+          count = 0;
+          do begin
+            @(posedge w_clk);
+            count++;
+            if (count > 400) begin
+              fail($sformatf("core reset %0d cycles into a CTRL read: no w_ack", offset));
+              finish_bench();
+            end
+          end while (w_ack !== 1'b1);
+          data = w_rdata;
+          err = w_err;
+          finish_access("CTRL read cut by a core reset");
+        end
+      join
+      wait_cfg(20);
+      if (err !== 1'b0 || (data !== value && data !== 32'h00000A40)) begin
+        fail($sformatf("core reset %0d cycles into a CTRL read: read 0x%08h err %b, expected 0x%08h or 0x00000A40", offset, data, err, value));
+      end
+      if (ack_rises - rises != 1) fail($sformatf("core reset %0d cycles into a CTRL read: %0d w_ack pulses for one request", offset, ack_rises - rises));
+      reg_expect(A_CTRL, 32'h00000A40, 32'hFFFFFFFF, $sformatf("CTRL after a core reset %0d cycles into a read", offset));
+    end
+    wait_valid(1000, "after the core resets during reads");
     wait_frames(2);
+  endtask
+
+  // Both probes start on an even or odd w_clk edge as asked, so the core clock has the same phase.
+  task automatic cfg_release_probe(input bit held, input int parity, output int edges);
+    @(posedge w_clk);
+    while (cfg_cycle % 2 != parity) @(posedge w_clk);
+    #(1.0);
+    w_rst_n = 1'b0;
+    repeat (4) @(posedge w_clk);
+    if (held) begin
+      w_addr  <= A_ID;
+      w_write <= 1'b0;
+      w_wdata <= 32'h0;
+      w_req   <= 1'b1;
+    end
+    #(CFG_PERIOD - 0.6);
+    w_rst_n = 1'b1;
+    repeat (2) @(posedge w_clk);
+    if (!held) begin
+      w_addr  <= A_ID;
+      w_write <= 1'b0;
+      w_wdata <= 32'h0;
+      w_req   <= 1'b1;
+    end
+    edges = 2;
+    do begin
+      @(posedge w_clk);
+      edges++;
+      if (edges > 400) begin
+        fail("no w_ack after the cfg reset release");
+        finish_bench();
+      end
+    end while (w_ack !== 1'b1);
+    if (w_rdata !== 32'h4B430100 || w_err !== 1'b0) fail($sformatf("ID read at the cfg reset release gave 0x%08h err %b", w_rdata, w_err));
+    finish_access("ID read at the cfg reset release");
   endtask
 
   // REGISTER PORT
@@ -1668,6 +1816,91 @@ module kcal_tb;
     reg_write(A_EVENTS, 32'h208);
     reg_expect(A_EVENTS, 32'h0, 32'h20F, "EVENTS after W1C of the rest");
     wait_valid(2000, "after the lane resets");
+    held_table_write_reset();
+  endtask
+
+  // A table write held by a pending table swap, then a cfg reset and a read of ID right after it. No
+  // boundary passes while lane 0 is in reset, so the swap stays pending and the write stays held.
+  task automatic held_table_write_reset();
+    logic [31:0] data;
+    logic [31:0] held_word;
+    logic err;
+    longint lane_release;
+    int count;
+    stim_low = -60;
+    stim_high = 60;
+    wait_frames(2);
+    mode = MODE_EXACT;
+    load_table(60, 67, 2000);
+    table_swap();
+    wait_status_clear(32'h10, 50, "first table swap");
+    load_table(60, 67, 2000);
+    write_ctrl(1'b0, 1'b1, 1'b0, 4, 10);
+    wait_frames(4);
+
+    lane_rst_n[0] = 1'b0;
+    wait_core(20);
+    table_swap();
+    held_word = random_table_word(3000);
+    @(posedge w_clk);
+    w_addr  <= A_TABLE + 16'(128 * 3 + 63);
+    w_write <= 1'b1;
+    w_wdata <= held_word;
+    w_req   <= 1'b1;
+    table_word[active_half ^ 1][3][63] = held_word;
+    table_known[active_half ^ 1][3][63] = 1'b1;
+    repeat (8) begin
+      @(posedge w_clk);
+      if (w_ack !== 1'b0) fail("table write acknowledged while the table swap was pending");
+    end
+    #(1.3);
+    w_rst_n = 1'b0;
+    w_req <= 1'b0;
+    repeat (4) @(posedge w_clk);
+    #(CFG_PERIOD - 0.6);
+    w_rst_n = 1'b1;
+    w_addr  <= A_ID;
+    w_write <= 1'b0;
+    w_wdata <= 32'h0;
+    w_req   <= 1'b1;
+    lane_release = -1;
+    fork
+      begin
+        wait_cfg(30);
+        lane_rst_n[0] = 1'b1;
+        lane_release = cfg_cycle;
+      end
+      begin
+        count = 0;
+        do begin
+          @(posedge w_clk);
+          count++;
+          if (count > 4000) begin
+            fail("no w_ack for the ID read after the cfg reset");
+            finish_bench();
+          end
+        end while (w_ack !== 1'b1);
+        data = w_rdata;
+        err = w_err;
+        // core takes the read only after the held write, which waits for the flip
+        if (lane_release < 0) fail("ID read after the cfg reset acknowledged while the held table write was still waiting");
+        finish_access("ID read after the cfg reset");
+      end
+    join
+    if (data !== 32'h4B430100 || err !== 1'b0) fail($sformatf("ID read after a cfg reset during a held table write gave 0x%08h err %b", data, err));
+    wait_valid(2000, "after the held table write");
+    wait_status_clear(32'h10, 50, "table swap with the held write");
+    reg_expect(A_STATUS, 32'h0, 32'h20, "table half after the swap with the held write");
+
+    // the held write is in the new shadow half once, and a later write beside it lands too
+    write_table_entry(5, 62, random_table_word(3000));
+    table_swap();
+    wait_status_clear(32'h10, 50, "table swap to the held write");
+    wait_frames(6);
+    table_swap();
+    wait_status_clear(32'h10, 50, "table swap back");
+    wait_frames(6);
+    if (set_current != set_count - 1) fail("last table swap never reached the output");
   endtask
 
   // SWAPS
@@ -2152,9 +2385,47 @@ module kcal_tb;
     end
     reg_expect(A_STATUS, 32'h1, 32'h1, "aligned at the end");
     if (valid_drops < searches) fail($sformatf("only %0d drops of n_valid for %0d search starts", valid_drops, searches));
+
+    // a lane reset of exactly eight core cycles at each of the 16 write pointer values: every reset
+    // comes one lane word later after the previous release than the one before
+    reg_write(A_EVENTS, 32'h3FF);
+    @(posedge lane_clk[2]);
+    for (int k = 0; k < 16; k++) begin
+      #(0.3);
+      lane_rst_n[2] = 1'b0;
+      #(8.0 * core_period);
+      lane_rst_n[2] = 1'b1;
+      fork
+        repeat (300 + k) @(posedge lane_clk[2]);
+        begin
+          wait_core(12);
+          wait_valid(2000, $sformatf("minimum lane reset %0d", k));
+          wait_frames(2);
+          reg_read(A_EVENTS, data);
+          if (data[7:4] != 4'h0) fail($sformatf("minimum lane reset %0d: EVENTS 0x%08h shows a check failure", k, data));
+          reg_write(A_EVENTS, 32'h3FF);
+          check_fill($sformatf("minimum lane reset %0d", k));
+        end
+      join
+    end
+    $display("align: released frames at least %0d core edges after the flush start", release_slack);
   endtask
 
   // DRIFT
+
+  // Until lane 0 presents the word at this position in its frame.
+  task automatic wait_lane0_word(input int position);
+    int count;
+    count = 0;
+    while (lane_next_word[0] % (64'd1 << frame_log2) != position) begin
+      @(posedge core_clk);
+      count++;
+      if (count > (4 << frame_log2)) begin
+        fail("lane 0 presents no words");
+        finish_bench();
+      end
+    end
+  endtask
 
   task automatic drift_lane(input int lane, input real words);
     lane_drift[lane] = (words < 0.0) ? -0.01 : 0.01;
@@ -2183,6 +2454,7 @@ module kcal_tb;
     if (data[7] || data[5] || data[4]) fail($sformatf("lane 2 drift flagged other lanes: EVENTS 0x%08h", data));
     if (valid_drops == drops) fail("lane 2 two words early: no realignment with auto_realign set");
     wait_valid(4000, "realignment after the early drift");
+    check_fill("after the early drift");
     reg_write(A_EVENTS, 32'h3FF);
 
     // then two words late against where it started
@@ -2199,6 +2471,27 @@ module kcal_tb;
     wait_valid(4000, "realignment after the drift");
     wait_frames(4);
     reg_expect(A_STATUS, 32'h1, 32'h1, "aligned at the end of the drift");
+    check_fill("after the drift back");
+
+    // a lane reset while the other lanes hold their marked words: a reset of lane 0 early in a frame
+    // starts a search that ends on the next marked word, and another lane is reset around its arrival
+    for (int j = 0; j < 8; j++) begin
+      int lane;
+      lane = 1 + j % 3;
+      wait_lane0_word(2);
+      lane_rst_n[0] = 1'b0;
+      #(10.0 * core_period);
+      lane_rst_n[0] = 1'b1;
+      wait_lane0_word(1);
+      #(real'(j) * core_period + 0.1);
+      lane_rst_n[lane] = 1'b0;
+      #(10.0 * core_period);
+      lane_rst_n[lane] = 1'b1;
+      wait_core(12);
+      wait_valid(4000, $sformatf("lane %0d reset %0d cycles into the hold", lane, j));
+      wait_frames(2);
+      check_fill($sformatf("lane %0d reset %0d cycles into the hold", lane, j));
+    end
     $display("drift: n_valid dropped %0d times", valid_drops);
   endtask
 
@@ -2341,6 +2634,7 @@ module kcal_tb;
         hist_data[l][i] = 48'h0;
         hist_time[l][i] = 0.0;
         hist_cycle[l][i] = 0;
+        hist_edge[l][i] = 0;
       end
     if ($value$plusargs("period_ns=%f", period)) core_period = period;
     lane_period = 2.0 * core_period;
