@@ -31,7 +31,7 @@ typical-only views with a 10% derate, so those paths are estimates.
 | static IR drop | 2% per rail | not run yet | |
 | clock trees | 80 ps skew, 350 ps (within 25 ps) insertion at SS, core and each lane | not built yet | |
 | crossings | 700 ps and spread under 150 ps at both corners, crossing table clean | bounded by `set_max_delay -ignore_clock_latency 700` in the SDC; table script not written yet | |
-| sign-off | SIGNOFF PASS in `func` and `shift` | lock, design and bench pass; mutants 25 of 30 (bar 26); early sign-off passes in both modes | CI |
+| sign-off | SIGNOFF PASS in `func` and `shift` | lock, design, bench and mutants pass (26 of 30 and 19 of 20); early sign-off passes in both modes; the full run has not been made | CI, runs/bench.rst |
 
 ## Status
 
@@ -42,8 +42,8 @@ Closed in this state:
 - full-size RTL of every unit, the self-checking bench with twelve runs, all passing
 - constraints for `func` and `shift`, the team's own flow through placement, closed at SS within the 5% bar
 
-Open, each listed in signoff/pending or below with its reason:
-- mutants: 25 of 30 caught in the general draw, one short of the bar (the survivors are in runs/bench.rst)
+Open:
+- two bench checks have not been seen to fail on a broken design (runs/bench.rst)
 - clock trees, routing, GDS, the full sign-off run, IR drop, the crossing table and the tree report are the next
   stage of work and have not been run
 - the placed layout leaves the east fifth of the core nearly empty and the record macros short of the east edge,
