@@ -11,7 +11,7 @@ include flow/flow.mk
 
 # SIGNOFF
 ci-signoff:
-	signoff run signoff/kcal.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run signoff/kcal.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 ci-early: build/flow/4_place.odb
 	signoff run signoff/kcal.toml --early build/flow/4_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early

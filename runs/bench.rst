@@ -71,7 +71,15 @@ rule in the output monitor that the first valid word after a gap carries
 ``n_frame``. No broken design tried so far reaches them before another check
 fails, so they stand as unproven checks.
 
+Coverage
+--------
+
+``signoff run --only coverage`` on the same commit gave 98.7% of the RTL's
+lines and 98.0% of its branches over the twelve runs, with no exclusion (30
+points in constant functions or in code that parameters switch off are not
+counted). Coverage has joined the CI run.
+
 Not run
 -------
 
-Coverage, gate-level simulation and the bench on the nine-cell build.
+Gate-level simulation and the bench on the nine-cell build.

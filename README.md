@@ -31,7 +31,7 @@ typical-only views with a 10% derate, so those paths are estimates.
 | static IR drop | 2% per rail | not run yet | |
 | clock trees | 80 ps skew, 350 ps (within 25 ps) insertion at SS, core and each lane | not built yet | |
 | crossings | 700 ps and spread under 150 ps at both corners, crossing table clean | bounded by `set_max_delay -ignore_clock_latency 700` in the SDC; table script not written yet | |
-| sign-off | SIGNOFF PASS in `func` and `shift` | lock, design, bench and mutants pass (26 of 30 and 19 of 20); early sign-off passes in both modes; the full run has not been made | CI, runs/bench.rst |
+| sign-off | SIGNOFF PASS in `func` and `shift` | lock, design, bench, coverage (98.7% lines, 98.0% branches) and mutants (26 of 30, 19 of 20) pass; early sign-off passes in both modes; the full run has not been made | CI, runs/bench.rst |
 
 ## Status
 
@@ -57,9 +57,9 @@ Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PAS
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, design, bench and mutants in signoff, the flow through placement, early sign-off in both modes, the floorplan and scan check |
+| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants in signoff, the flow through placement, early sign-off in both modes, the floorplan and scan check |
 | `make place THREADS=8` | synthesis, floorplan, power grid and placement into build/flow/ |
-| `make ci-signoff` | `signoff run --only lock,design,bench,mutants` |
+| `make ci-signoff` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make ci-early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
 | `make model` | both Murphi models |
