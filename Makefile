@@ -8,6 +8,7 @@ export TMPDIR := /tmp
 all: place
 
 include flow/flow.mk
+include flow/route.mk
 
 # SIGNOFF
 ci-signoff:

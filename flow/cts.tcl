@@ -1,0 +1,372 @@
+set platform $::env(PLATFORM_DIR)
+set out $::env(FLOW_DIR)
+set reports_dir $out/reports/cts
+file mkdir $reports_dir
+
+# LIBRARIES
+# Setup is repaired at SS and hold at SS and FF. The SRAM views are typical
+# only, so both corners read the same file and the SDC derates them by 10%.
+define_corners slow fast
+foreach vt {L R} {
+  foreach group {SEQ SIMPLE AO OA INVBUF} {
+    read_liberty -corner slow [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_*]] 0]
+    read_liberty -corner fast [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_FF_*]] 0]
+  }
+}
+foreach macro {fakeram7_128x64 fakeregfile_128x64} {
+  read_liberty -corner slow $platform/lib/NLDM/$macro.lib
+  read_liberty -corner fast $platform/lib/NLDM/$macro.lib
+}
+read_db $out/4_place.odb
+read_sdc $::env(SDC_FUNC)
+
+# PARASITIC ESTIMATE
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG* DHLx* DLLx*}
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# SRAM CLOCK PINS
+# The tree builder would put the twelve SRAMs on a macro tree of their own,
+# clocked well before the registers that drive their inputs. Their clock pins
+# are taken off the net here and hung on the register tree once it is built.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin {clk rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend macro_clock_pins [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "SRAM clock pins disconnected: [llength $macro_clock_pins]"
+
+# CLOCK TREES
+# One tree per clock port. Gated branches are levelled against the free ones.
+clock_tree_synthesis \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable \
+  -balance_levels \
+  -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# SRAM CLOCK PINS ON THE REGISTER TREE
+# Each macro gets a clock buffer of its own beside the nearest leaf buffer on
+# the ungated part of its tree, fed from the same branch, so the macro is
+# clocked with the registers beside it. An SRAM clock pin loads 25 fF, and
+# hung straight on a leaf or branch net it made that net up to 80 ps late.
+proc ungated {buffer} {
+  while {1} {
+    set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      return 0
+    }
+  }
+}
+
+proc leaf_buffers {clock} {
+  set leaves {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      set buffer [$driver getInst]
+      if {[string match clkbuf* [$buffer getName]]} {
+        dict set leaves [$buffer getName] $buffer
+      }
+    }
+  }
+  set found {}
+  foreach buffer [dict values $leaves] {
+    if {[ungated $buffer]} {
+      lappend found $buffer
+    }
+  }
+  return $found
+}
+
+set clock_of_port [dict create]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_of_port [get_full_name $source] [get_name $clock]
+  }
+}
+set macro_pins [dict create]
+foreach entry $macro_clock_pins {
+  lassign $entry iterm original
+  dict lappend macro_pins [[$iterm getInst] getName] $entry
+}
+set leaves [dict create]
+dict for {macro entries} $macro_pins {
+  lassign [lindex $entries 0] iterm original
+  set clock [dict get $clock_of_port $original]
+  if {![dict exists $leaves $clock]} {
+    dict set leaves $clock [leaf_buffers $clock]
+  }
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  set best 1e12
+  foreach buffer [dict get $leaves $clock] {
+    lassign [$buffer getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $buffer
+    }
+  }
+  set branch [[$nearest findITerm A] getNet]
+  foreach entry $entries {
+    [lindex $entry 0] connect $branch
+  }
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets [$branch getName]] -filter "direction == input"] {
+    if {[[sta::sta_to_db_pin $pin] getInst] eq [$iterm getInst]} {
+      lappend loads $pin
+    }
+  }
+  lassign [$nearest getLocation] bx by
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [get_nets [$branch getName]] -load_pins $loads \
+    -location [list [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]] \
+    -buffer_name ${clock}_macro -net_name ${clock}_macro
+  puts [format "SRAM clock %s: %d pins on a buffer beside %s, %.1f um away" $macro [llength $loads] \
+    [$nearest getName] [expr {$best / double($dbu)}]]
+}
+
+# GATED BRANCHES
+# The builder levels gated branches only coarsely, and the registers behind
+# a clock gate came out about 20 ps ahead of the ungated ones. A gate whose
+# registers lead the ungated mean of their tree by more than 10 ps gets one
+# buffer in front of its clock pin.
+proc clock_gate_of {pin} {
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  while {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  }
+  return ""
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+estimate_parasitics -placement
+set gate_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == CLK"]
+foreach name {core_clk lane0_clk lane1_clk lane2_clk lane3_clk} {
+  set ungated {}
+  set gated [dict create]
+  foreach pin [all_registers -clock [get_clocks $name] -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set gate [clock_gate_of $pin]
+    if {$gate eq ""} {
+      lappend ungated [get_property $pin arrival_max_rise]
+    } else {
+      dict lappend gated $gate [get_property $pin arrival_max_rise]
+    }
+  }
+  set reference [mean $ungated]
+  set padded 0
+  foreach pin $gate_pins {
+    set gate [[[sta::sta_to_db_pin $pin] getInst] getName]
+    if {[dict exists $gated $gate] && $reference - [mean [dict get $gated $gate]] > 10.0} {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name ${name}_gate_delay -net_name ${name}_gate_delay
+      incr padded
+    }
+  }
+  puts [format "%s: %d of %d clock gates padded, ungated mean %.1f ps" $name $padded [dict size $gated] $reference]
+}
+
+# INSERTION DELAY
+# The core tree and each lane tree must reach a mean insertion of 350 ps at
+# SS, because the top balances them against its own clock paths. A tree that
+# comes out shorter gets a chain of buffers at its clock port, which delays
+# every sink alike and leaves the skew as built. Arrivals here are the late
+# ones at SS, which carry the 5% derate, so the nominal figure is the late
+# one over 1.05.
+set late_derate 1.05
+set insertion_target 350.0
+
+proc tree_arrivals {clock} {
+  set registers {}
+  set macros {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend macros $arrival
+    } else {
+      lappend registers $arrival
+    }
+  }
+  return [list $registers $macros]
+}
+
+estimate_parasitics -placement
+foreach name {core_clk lane0_clk lane1_clk lane2_clk lane3_clk} {
+  set port [lindex [get_property [get_clocks $name] sources] 0]
+  set bterm [$block findBTerm [get_full_name $port]]
+  set box [$bterm getBBox]
+  set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  set nominal [expr {[mean [lindex [tree_arrivals $name] 0]] / $late_derate}]
+  set step 0.0
+  set count 0
+  while {$count < 40 && $nominal + max($step, 10.0) / 2 < $insertion_target} {
+    set needed 1
+    if {$count >= 2 && $step > 5.0} {
+      set needed [expr {max(1, int(($insertion_target - $nominal) / $step))}]
+    }
+    for {set i 0} {$i < $needed} {incr i} {
+      set port_net [get_nets [[$bterm getNet] getName]]
+      set loads [get_pins -of_objects $port_net -filter "direction == input"]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port_net -load_pins $loads -location $location \
+        -buffer_name ${name}_delay -net_name ${name}_delay
+    }
+    estimate_parasitics -placement
+    set previous $nominal
+    set nominal [expr {[mean [lindex [tree_arrivals $name] 0]] / $late_derate}]
+    if {$count > 0} {
+      set step [expr {($nominal - $previous) / $needed}]
+    }
+    incr count $needed
+  }
+  puts [format "%s: %d delay buffers, nominal insertion %.1f ps" $name $count $nominal]
+}
+detailed_placement
+
+# PORT BUDGETS AND REPAIR
+# Port budgets count from the mean clock arrival, so the SDC is read again
+# with the trees built. Hold is repaired at both corners.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+# With the tree built, the delay of a port starts at the late mean clock
+# arrival of about 370 ps, and its capture register sees the early one, so
+# every scan_en path loses the 35 ps of OCV on the tree. The 700 ps bound from
+# core_clk into the register port ignores clock latency and so loses the whole
+# insertion. scan_en then fails by 25 to 360 ps on a shared repeater tree that
+# per-endpoint repair cannot mend, and setup repair stalls on it. Its setup is
+# set aside while repair runs, and the SDC is read once more afterwards, so
+# the reports time it.
+set_false_path -setup -from [get_ports scan_en]
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+unset_path_exceptions -setup -from [get_ports scan_en]
+read_sdc $::env(SDC_FUNC)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# TRUNK RULE
+# Roots and trunks, the clock nets that feed only buffers and clock gates,
+# are routed at double width and spacing.
+create_ndr -name clock_trunk -width {M2:M7 *2} -spacing {M2:M7 *2}
+set trunks 0
+foreach net [sta::find_all_clk_nets] {
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 1
+      break
+    }
+  }
+  if {!$leaf} {
+    $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+    incr trunks
+  }
+}
+puts "clock trunk nets: $trunks"
+
+# REPORTS
+estimate_parasitics -placement
+set summary [open $reports_dir/trees.txt w]
+puts $summary [format "%-10s %6s %6s %9s %9s %9s %9s %7s" clock sinks macros "mean(ps)" "nominal" "min(ps)" "max(ps)" "skew"]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  lassign [tree_arrivals $name] registers macros
+  set sorted [lsort -real $registers]
+  set line [format "%-10s %6d %6d %9.1f %9.1f %9.1f %9.1f %7.1f" $name [llength $registers] [llength $macros] \
+    [mean $registers] [expr {[mean $registers] / $late_derate}] [lindex $sorted 0] [lindex $sorted end] \
+    [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+  if {[llength $macros] > 0} {
+    set sorted [lsort -real $macros]
+    append line [format "   macros %.1f to %.1f" [lindex $sorted 0] [lindex $sorted end]]
+  }
+  puts $summary $line
+  puts $line
+}
+puts $summary "Late arrivals at SS, 5% derate included, at register clock pins from the clock port. Nominal is mean over 1.05."
+close $summary
+
+set summary $reports_dir/summary.txt
+report_tns -digits 1 > $summary
+report_wns -digits 1 >> $summary
+report_worst_slack -max -digits 1 >> $summary
+report_worst_slack -min -digits 1 >> $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
+with_output_to_variable area {report_design_area}
+set file [open $summary a]
+puts $file $area
+close $file
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $reports_dir/setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $reports_dir/hold.txt
+report_cts -out_file $reports_dir/cts.txt
+
+# Worst setup and hold slack by start, so that the port paths that the SDC
+# refers to the mean clock arrival stand apart from the register paths.
+proc slack_of {args} {
+  set found {}
+  foreach delay {max min} {
+    set paths [find_timing_paths {*}$args -path_delay $delay -group_path_count 1 -sort_by_slack]
+    lappend found [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+  }
+  return $found
+}
+set reset_ports [get_ports {core_rst_n s_lane0_rst_n s_lane1_rst_n s_lane2_rst_n s_lane3_rst_n w_rst_n}]
+set data_ports {}
+foreach port [all_inputs] {
+  if {[lsearch -exact {scan_en test_mode core_rst_n s_lane0_rst_n s_lane1_rst_n s_lane2_rst_n s_lane3_rst_n w_rst_n
+    core_clk s_lane0_clk s_lane1_clk s_lane2_clk s_lane3_clk w_clk} [get_full_name $port]] < 0} {
+    lappend data_ports $port
+  }
+}
+set classes [open $reports_dir/classes.txt w]
+puts $classes [format "%-14s %10s %10s" start "setup(ps)" "hold(ps)"]
+foreach {name start} [list registers [all_registers] data_inputs $data_ports scan_en [get_ports scan_en] \
+  resets $reset_ports] {
+  lassign [slack_of -from $start] setup hold
+  puts $classes [format "%-14s %10s %10s" $name $setup $hold]
+  report_checks -from $start -path_delay max -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports_dir/setup_$name.txt
+}
+close $classes
+
+global_connect
+write_db $out/5_cts.odb
