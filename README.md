@@ -29,7 +29,7 @@ typical-only views with a 10% derate, so those paths are estimates.
 | SLVT share | at most 28% of cells | 0% at placement | placement 5 |
 | M7 | a third of M7 left to the top in three bands | bands obstructed for router and grid, no power shape in them | `make check-floorplan` |
 | static IR drop | 2% per rail | not run yet | |
-| clock trees | 80 ps skew, 350 ps (within 25 ps) insertion at SS, core and each lane | not built yet | |
+| clock trees | 80 ps skew, 350 ps (within 25 ps) insertion at SS, core and each lane | first trial: core 43.6 ps skew, 350.9 ps nominal mean; lanes at most 7.5 ps, 352 to 356 ps | runs/cts_1.rst, not yet in the flow's make run |
 | crossings | 700 ps and spread under 150 ps at both corners, crossing table clean | bounded by `set_max_delay -ignore_clock_latency 700` in the SDC; table script not written yet | |
 | sign-off | SIGNOFF PASS in `func` and `shift` | lock, design, bench, coverage (98.7% lines, 98.0% branches) and mutants (26 of 30, 19 of 20) pass; early sign-off passes in both modes; the full run has not been made | CI, runs/bench.rst |
 
@@ -44,8 +44,11 @@ Closed in this state:
 
 Open:
 - two bench checks have not been seen to fail on a broken design (runs/bench.rst)
-- clock trees, routing, GDS, the full sign-off run, IR drop, the crossing table and the tree report are the next
-  stage of work and have not been run
+- routing, GDS, the full sign-off run, IR drop, the crossing table and the tree report are the next stage of work.
+  Draft clock-tree and routing stages exist (`make cts groute route`, not in CI): a first trial met the tree targets
+  (core skew 43.6 ps, mean insertion 368 ps late at SS, lanes within 8 ps) and global route had no overflow, but
+  detailed route stops at the SRAM pin channels and `scan_en` misses its bound once the tree exists
+  (runs/cts_1.rst)
 - the placed layout leaves the east fifth of the core nearly empty and the record macros short of the east edge,
   so the floorplan still has to be tightened before the outline is fixed
 
@@ -75,7 +78,7 @@ Each stage writes its database under build/flow/ and reruns only when the conten
 | model/ | Python reference model, vector generator, Murphi models |
 | tests/cases/ | vectors written by model/gen_vectors.py, the floorplan check's bad inputs |
 | constraints/ | SDC by mode |
-| flow/ | synthesis, floorplan, power grid and placement scripts |
+| flow/ | synthesis, floorplan, power grid, placement, and draft clock-tree and routing scripts |
 | scripts/ | own checks |
 | signoff/ | signoff configuration, the specification's limits, pending items |
 | runs/ | run table, run records, layout picture |
