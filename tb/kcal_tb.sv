@@ -1217,7 +1217,7 @@ module kcal_tb;
 
   // TESTS
 
-  // TEST HELPERS
+  // TEST TASKS
 
   task automatic wait_frames(input int frames);
     wait_core(frames * 2 * (1 << frame_log2));
