@@ -44,8 +44,8 @@ runs are named by their ``+test=`` value.
        leave with ``n_valid`` high and no flag, and the pointer jump from Gray 1011
        to 0000 changes three bits at once.
      - high
-     - Each ``s_laneN_rst_n`` also enters core through its own reset
-       synchronizer. While it is asserted core ignores the pointer, drops
+     - Each lane reset also reaches core (since 14, from the lane's own reset
+       synchronizer). While it is asserted core ignores the pointer, drops
        ``n_valid`` and sets the lane's status bit. On release core reloads the read
        pointer and searches.
      - ``resets``: each lane reset alone in mid-traffic, with a read of
@@ -61,8 +61,8 @@ runs are named by their ``+test=`` value.
        {14, 22, 23}, {24, 33, 34}), 84 cycles a row. The goal is solve cycles
        times solver cells at most 540,000, which holds each build to its own rate.
        The first synthesis then came in 40% over (70,533 cells at nine), the
-       rule chose three cells, and the folded build measures 173,852 solve
-       cycles (521,556 cell-cycles, 528,444 for nine cells).
+       rule chose three cells, and the folded build measures 173,848 solve
+       cycles (521,544 cell-cycles, 528,408 for nine cells).
        Fixing nine cells was not taken, because the solver's cell count is the
        sizing knob of the requirements, and the cell ceiling stays at twice the
        estimate because synthesis settings alone move the count by half.
@@ -128,3 +128,69 @@ runs are named by their ``+test=`` value.
        150.1 um and placed at 41%.
      - the run records "First synthesis cell count" and placement 1 (41%), and
        utilization after routing, still to come
+   * - 10
+     - Background tracking compares every lane with the four-lane mean and moves
+       each by a fixed step. Near balance, noise splits the signs three to one,
+       and each such block moves the mean by half a step with nothing to pull it
+       back. Over many blocks the mean gain and trim walk about 900 steps, and the
+       1,024-code trims reach an end stop.
+     - high
+     - Lane 0 is the reference for gain and trim, and its own gain and trim never
+       step. Lanes 1 to 3 step on mag_L - mag_0 and corr_L - corr_0 against the
+       dead band, with exact widths. Offsets still track zero mean on every lane.
+     - bench run ``background``, whose settling and threshold checks must follow
+       the lane 0 rule
+   * - 11
+     - A swap already requested commits whatever the shadow set holds at the
+       boundary: a host set half written after its swap request, an estimator
+       write that lands between the request and the boundary, or a calibration
+       written lane by lane over four cycles with the boundary in between. The
+       committed set is not the set that was requested.
+     - high
+     - The shadow set is locked (``STATUS[3]``) from the cycle after a request
+       until the cycle after the boundary. A host shadow write in the lock ends
+       with ``w_err`` and no effect, an estimator block end is dropped with its
+       request, and the calibration writes all four lanes and requests its swap
+       in one cycle, held until the lock ends. Held table writes were already
+       safe: they reach the macro four edges after the last read under the old
+       select, inside ``STATUS[4]``, so the table side is unchanged.
+     - bench runs ``swaps`` (shadow writes and estimator blocks during a pending
+       swap, a table load right after a swap acknowledge) and ``calibration``
+       (the result held behind a pending swap)
+   * - 12
+     - Lanes' true phases are 179.6, 179.8, 180.2 and 180.4 degrees, the phases
+       come back as 179.6, 179.8, -179.8 and -179.6, their plain mean is 0, and
+       the phase errors come out near 180 degrees.
+     - medium
+     - None needed. ``fit_unit`` already takes each phase against lane 0 modulo a
+       turn (24-bit angles, the difference kept to 24 bits), averages the
+       differences without truncation and subtracts the mean, so the example
+       gives errors of -0.4, -0.2, 0.2 and 0.4 degrees.
+     - bench run ``calibration`` with phases straddling half a turn
+   * - 13
+     - A capture has stored 200 of 512 samples per lane when lane 2 is reset, the
+       host writes ``realign``, or drift starts an automatic realignment. The
+       solver fits a broken tone and the sequencer commits wrong offsets, gains
+       and trims.
+     - high
+     - None needed. Each of these drops ``sample_valid`` for at least the 8-cycle
+       flush, and a capturing cycle without ``sample_valid`` re-arms the capture,
+       which starts again from record word 0 at the next frame word. The solver
+       starts only after 256 consecutive valid cycles.
+     - bench run ``calibration``, with a lane reset, a ``realign`` and a forced
+       realignment inside the capture
+   * - 14
+     - Lane 2's write pointer is 5 and its reset is pulsed while its clock is
+       stopped, or for only 2 ns. Core's own reset synchronizer on the port
+       releases after two core edges and reloads read pointer 5 before the lane
+       has cleared its pointer, so core computes a fill of 11 and reads old
+       words. Its assertion is also asynchronous into core logic that keeps
+       running.
+     - high
+     - Core's copy of a lane reset is the lane's own reset synchronizer output,
+       taken through a ``sync_2ff`` on ``core_clk``. Both edges are synchronous to
+       core, and core releases only after the lane edges that clear the pointer,
+       so a lane reset needs no minimum width. A stopped lane clock keeps the
+       lane in reset for core.
+     - bench run ``resets``, with short pulses and a pulse while the lane clock
+       is stopped, and a read of ``FILL`` after each release

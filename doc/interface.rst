@@ -229,8 +229,9 @@ and skews below 0.05 sample, the results must be within 4 (offset), 32 (gain) an
 24 (phase) of the exact fit. The trim is computed from the rounded ``CAL_PHASE``
 exactly.
 
-The four lanes' results are written to the shadow set in four consecutive cycles,
-and one coefficient swap request follows.
+The four lanes' results are written to the shadow set in one cycle, which also
+makes one coefficient swap request. The write waits while ``STATUS[3]`` is 1 (see
+Where requests meet).
 
 Estimators
 ~~~~~~~~~~
@@ -255,8 +256,10 @@ Each lane L is estimated from the output words (as on ``n_data``), over blocks o
 At each block end with ``bg_enable`` set, every lane writes its shadow set as the
 active set plus a step for each coefficient, saturated (offset to signed 16, gain
 to 0 .. 65535, trim to signed 10). One coefficient swap is requested if any lane
-has a step that is not zero. Steps, with dead = ``BG_DEAD`` taken as unsigned and
-the sums over the four lanes:
+has a step that is not zero. Lane 0 is the reference for gain and trim, so its gain
+and trim steps are always 0, and lanes 1 to 3 are compared with it. Its offset
+steps like the others. Steps for lane L, with dead = ``BG_DEAD`` taken as unsigned
+and the differences formed without overflow:
 
 .. list-table::
    :header-rows: 1
@@ -267,14 +270,16 @@ the sums over the four lanes:
    * - offset (``BG_STEP[7:0]``)
      - mean_L > dead
      - mean_L < -dead
-   * - gain (``BG_STEP[15:8]``)
-     - 4 mag_L - sum(mag) < -4 dead
-     - 4 mag_L - sum(mag) > 4 dead
-   * - trim (``BG_STEP[23:16]``)
-     - 4 corr_L - sum(corr) < -4 dead
-     - 4 corr_L - sum(corr) > 4 dead
+   * - gain (``BG_STEP[15:8]``), lanes 1 to 3
+     - mag_L - mag_0 < -dead
+     - mag_L - mag_0 > dead
+   * - trim (``BG_STEP[23:16]``), lanes 1 to 3
+     - corr_L - corr_0 < -dead
+     - corr_L - corr_0 > dead
 
-Otherwise the step is 0. With ``bg_enable`` clear nothing is written.
+Otherwise the step is 0. With ``bg_enable`` clear nothing is written. A block end
+that meets a pending coefficient swap writes nothing and requests nothing (see
+Where requests meet), and ``EST_*`` still update.
 
 Register map
 ------------
@@ -315,7 +320,7 @@ too. Registers marked "param" reset to the build's value.
      - RO
      - n/a
      - [0] aligned, [1] ``cal_busy``, [2] ``cal_done``, [3] coefficient swap
-       pending, [4] table swap pending, [5] active table half, [11:8] lane N reset
+       pending and shadow set locked, [4] table swap pending, [5] active table half, [11:8] lane N reset
        seen by core now
    * - 0x0004
      - ``EVENTS``
@@ -468,6 +473,10 @@ Access results
      - 1
      - 0
      - none
+   * - write to a ``SHADOW_*`` register that lands while ``STATUS[3]`` is 1
+     - 1
+     - 0
+     - none
    * - read of ``COMMAND``
      - 0
      - 0
@@ -514,10 +523,21 @@ Swaps and table writes
    * - coefficient swap requests (host, sequencer, estimators) before one frame
        boundary
      - They merge into one commit at that boundary, which copies the shadow set
-       as it stood before the boundary cycle. A request or shadow write in the
-       boundary cycle itself belongs to the next commit. The boundary is the
-       cycle in which the frame's first samples enter ``slot_correct``, eight
-       cycles before the output word with ``n_frame``.
+       as it stood before the boundary cycle. A request in the boundary cycle
+       itself belongs to the next commit. The boundary is the cycle in which the
+       frame's first samples enter ``slot_correct``, eight cycles before the
+       output word with ``n_frame``.
+   * - a shadow write and a pending coefficient swap
+     - The shadow set is locked from the cycle after a swap request is
+       registered until the cycle after the boundary, when the commit token has
+       passed the last stage that copies a coefficient. ``STATUS[3]`` reads 1
+       for exactly that time. A host write to a ``SHADOW_*`` register that lands
+       in it completes with ``w_err`` = 1 and no effect. An estimator block end in
+       it is dropped whole, for all lanes, and makes no swap request. The
+       calibration write waits until the lock ends, then writes all four lanes
+       and requests the swap in the same cycle, so a calibration result is never
+       lost. A shadow write in the cycle of a request, before the lock, belongs
+       to the commit of that request.
    * - a coefficient swap and INL table writes
      - Independent. A coefficient commit never changes the table half select,
        and a table write never changes a coefficient.
@@ -548,18 +568,21 @@ Writes to one lane's shadow set that land in one cycle are resolved per lane.
 When the host writes any field of lane L, a calibration or estimator write to lane
 L in that cycle is dropped whole, all three fields, and a calibration write drops
 an estimator write in the same way. Writes in different cycles leave the last
-one. An estimator writes its lane's whole set at
-each block end with ``bg_enable`` set, so a host that loads shadow values should
-clear ``bg_enable`` first.
+one. An estimator writes its lane's whole set at each block end with
+``bg_enable`` set, so a host that loads shadow values should clear ``bg_enable``
+first, wait for ``STATUS[3]`` to read 0, and then check ``w_err`` of each write.
+A host shadow write lands in the third core cycle after core sees the request,
+and the lock is tested in that cycle.
 
 Calibration
 ~~~~~~~~~~~
 
 ``cal_start`` while a calibration runs is ignored and sets ``EVENTS[9]``. The
 running calibration is not disturbed. ``cal_done`` stays high from the end of a
-calibration until the next accepted ``cal_start`` or a core reset. The calibration
-ends with one coefficient swap request, which merges with any other request before
-the same boundary.
+calibration until the next accepted ``cal_start`` or a core reset, and rises on
+the second edge after the edge that writes the calibration results. The calibration ends with that write and its
+coefficient swap request, which merges with any other request before the same
+boundary.
 
 A cycle without valid samples during a capture (``realign``, a lane reset, an
 underflow, or a flag with ``auto_realign`` set) restarts the capture. It begins
@@ -601,11 +624,12 @@ Resets and accesses
        released (two ``w_clk`` edges) and the old acknowledge has dropped, and
        completes normally.
    * - ``s_laneN_rst_n``
-     - Normal. ``STATUS[8+N]`` reads 1 and ``EVENTS[N]`` is set.
-       ``STATUS[0]`` and ``n_valid`` are 0 from the first core edge that sees
-       the reset.
-     - Normal. ``STATUS[8+N]`` reads 0 from two core edges after the port
-       releases, and ``STATUS[0]`` stays 0 until the lanes are aligned again,
+     - Normal. ``STATUS[8+N]`` reads 1 from the second core edge after the port
+       falls, and ``EVENTS[N]`` is set. ``STATUS[0]`` and ``n_valid`` are 0 from
+       the first core edge that sees the reset.
+     - Normal. ``STATUS[8+N]`` reads 0 from the second core edge after the
+       lane's synchronizer releases, which is on the second lane edge after the
+       port rises. ``STATUS[0]`` stays 0 until the lanes are aligned again,
        after an 8-cycle flush and the search.
 
 A core reset that arrives while a handshake is open (after ``w_req`` rises and
@@ -615,8 +639,13 @@ after the reset although the reset cleared it once. ``w_rst_n`` is taken as a re
 of the master's side of the handshake too: a request still held high after it is a
 new request.
 
-Each reset must be held at the port for at least four cycles of the slowest clock
-it reaches, with that clock running (eight core cycles for a lane reset).
+``core_rst_n`` and ``w_rst_n`` must each be held at the port for at least four
+cycles of the slowest clock they reach, with that clock running. A lane reset has
+no minimum width. Core's copy comes from the lane's own synchronizer, which holds
+the lane in reset until two lane edges after the port rises, so a pulse of any
+length is seen by core for at least one cycle and released only after the lane has
+cleared its write pointer. While the lane clock is stopped, core sees the lane in
+reset until the clock runs again.
 
 Lane reset and alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -21,8 +21,8 @@ module estimator #(
   input  logic [15:0]  active_offset,
   input  logic [15:0]  active_gain,
   input  logic [9:0]   active_trim,
-  input  logic [63:0]  lane_mag,
-  input  logic [67:0]  lane_corr,
+  input  logic [15:0]  reference_mag,
+  input  logic [16:0]  reference_corr,
   output logic [15:0]  block_mag,
   output logic [16:0]  block_corr,
   output logic         shadow_wen,
@@ -315,20 +315,16 @@ module estimator #(
   assign status_corr = (corr_q[16] == corr_q[15]) ? corr_q[15:0] : {corr_q[16], {15{!corr_q[16]}}};
 
   // LANE COMPARISON
-  // Against the four-lane mean without rounding: 4 * own - sum is compared with 4 * dead band.
-  logic signed [18:0] mag_diff;
-  logic signed [19:0] corr_diff;
-  logic signed [18:0] mag_diff_q;
-  logic signed [19:0] corr_diff_q;
+  // Lane 0 is the reference for gain and trim. Its own offset still steps, because the offset has an absolute
+  // target. The differences are kept one bit wider than the operands, so nothing wraps.
+  logic signed [16:0] mag_diff;
+  logic signed [17:0] corr_diff;
+  logic signed [16:0] mag_diff_q;
+  logic signed [17:0] corr_diff_q;
   logic               diff_valid;
-  logic [17:0]        mag_total;
-  logic signed [18:0] corr_total;
 
-  assign mag_total  = 18'(lane_mag[15:0]) + 18'(lane_mag[31:16]) + 18'(lane_mag[47:32]) + 18'(lane_mag[63:48]);
-  assign corr_total = 19'(signed'(lane_corr[16:0])) + 19'(signed'(lane_corr[33:17])) + 19'(signed'(lane_corr[50:34]))
-                      + 19'(signed'(lane_corr[67:51]));
-  assign mag_diff   = signed'({1'b0, mag_q, 2'b00}) - signed'({1'b0, mag_total});
-  assign corr_diff  = 20'(signed'({corr_q, 2'b00})) - 20'(corr_total);
+  assign mag_diff  = signed'({1'b0, mag_q}) - signed'({1'b0, reference_mag});
+  assign corr_diff = 18'(corr_q) - 18'(signed'(reference_corr));
 
   always_ff @(posedge clk) begin
     mag_diff_q  <= mag_diff;
@@ -344,8 +340,9 @@ module estimator #(
   end
 
   // STEP DECISIONS
-  logic signed [16:0] dead;
-  logic signed [19:0] dead_x4;
+  localparam bit REFERENCE = (LANE == 0);
+
+  logic signed [17:0] dead;
   logic               offset_up;
   logic               offset_down;
   logic               gain_up;
@@ -354,16 +351,15 @@ module estimator #(
   logic               trim_down;
   logic               decide_valid;
 
-  assign dead    = signed'({1'b0, dead_band});
-  assign dead_x4 = signed'({2'b00, dead_band, 2'b00});
+  assign dead = signed'({2'b00, dead_band});
 
   always_ff @(posedge clk) begin
-    offset_up   <= 17'(signed'(mean_q)) > dead;
-    offset_down <= 17'(signed'(mean_q)) < -dead;
-    gain_down   <= 20'(mag_diff_q) > dead_x4;
-    gain_up     <= 20'(mag_diff_q) < -dead_x4;
-    trim_down   <= corr_diff_q > dead_x4;
-    trim_up     <= corr_diff_q < -dead_x4;
+    offset_up   <= 18'(signed'(mean_q)) > dead;
+    offset_down <= 18'(signed'(mean_q)) < -dead;
+    gain_down   <= !REFERENCE && (18'(mag_diff_q) > dead);
+    gain_up     <= !REFERENCE && (18'(mag_diff_q) < -dead);
+    trim_down   <= !REFERENCE && (corr_diff_q > dead);
+    trim_up     <= !REFERENCE && (corr_diff_q < -dead);
   end
 
   always_ff @(posedge clk) begin

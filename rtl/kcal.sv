@@ -84,12 +84,12 @@ module kcal #(
       .rst_n       (lane_rst_n[lane])
     );
 
-    // The lane's reset as core sees it, so core can ignore the lane's pointer while the lane is cleared.
-    reset_sync u_lane_core_reset (
-      .clk         (core_clk),
-      .rst_n_async (lane_rst_port[lane]),
-      .test_mode   (test_mode),
-      .rst_n       (lane_core_rst_n[lane])
+    // Core takes its copy of the lane reset from the lane's own synchronizer, so core releases the lane only
+    // after the lane edges that clear its write pointer, and both edges are synchronous to core.
+    sync_2ff u_core_sync (
+      .clk (core_clk),
+      .d   (lane_rst_n[lane]),
+      .q   (lane_core_rst_n[lane])
     );
   end
 
@@ -162,11 +162,10 @@ module kcal #(
   logic [1:0]   host_coef_field;
   logic [15:0]  host_coef_wdata;
   logic         cal_wen;
-  logic [1:0]   cal_lane;
-  logic [15:0]  cal_offset;
-  logic [15:0]  cal_gain;
-  logic [9:0]   cal_trim;
-  logic         cal_swap_req;
+  logic         cal_ack;
+  logic [63:0]  cal_offset;
+  logic [63:0]  cal_gain;
+  logic [39:0]  cal_trim;
   logic [3:0]   est_wen;
   logic [63:0]  est_offset;
   logic [63:0]  est_gain;
@@ -204,16 +203,15 @@ module kcal #(
     .host_coef_field    (host_coef_field),
     .host_coef_wdata    (host_coef_wdata),
     .cal_wen            (cal_wen),
-    .cal_lane           (cal_lane),
     .cal_offset         (cal_offset),
     .cal_gain           (cal_gain),
     .cal_trim           (cal_trim),
+    .cal_ack            (cal_ack),
     .est_wen            (est_wen),
     .est_offset         (est_offset),
     .est_gain           (est_gain),
     .est_trim           (est_trim),
     .host_coef_swap     (host_coef_swap),
-    .cal_swap_req       (cal_swap_req),
     .est_swap_req       (|est_swap_lane),
     .host_table_swap    (host_table_swap),
     .tbl_req            (tbl_req),
@@ -319,54 +317,55 @@ module kcal #(
     .res_phase     (res_phase),
     .res_amplitude (res_amplitude),
     .cal_wen       (cal_wen),
-    .cal_lane      (cal_lane),
+    .cal_ack       (cal_ack),
     .cal_offset    (cal_offset),
     .cal_gain      (cal_gain),
-    .cal_trim      (cal_trim),
-    .cal_swap_req  (cal_swap_req)
+    .cal_trim      (cal_trim)
   );
 
   // BACKGROUND ESTIMATORS
-  // The four run in lockstep and compare their block results with the four-lane mean.
-  logic [63:0] lane_mag;
-  logic [67:0] lane_corr;
+  // The four run in lockstep, and lane 0's block results are the reference for the gain and trim of the others.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] block_mag;
+  logic [67:0] block_corr;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [63:0] est_mean;
   logic [63:0] est_mag;
   logic [63:0] est_corr;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_estimator
     estimator #(.LANE(lane)) u_estimator (
-      .clk           (core_clk),
-      .rst_n         (rst_n),
-      .sample_a      (corrected[16*lane+:16]),
-      .sample_a_prev (corrected[16*((lane+7)%8)+:16]),
-      .sample_a_next (corrected[16*(lane+1)+:16]),
-      .sample_b      (corrected[16*(lane+4)+:16]),
-      .sample_b_prev (corrected[16*(lane+3)+:16]),
-      .sample_b_next (corrected[16*((lane+5)%8)+:16]),
-      .y_valid       (corrected_valid[0]),
-      .y_frame       (corrected_frame[0]),
-      .block_log2    (block_log2),
-      .bg_enable     (bg_enable),
-      .dead_band     (dead_band),
-      .step_offset   (step_offset),
-      .step_gain     (step_gain),
-      .step_trim     (step_trim),
-      .active_offset (active_offset[16*lane+:16]),
-      .active_gain   (active_gain[16*lane+:16]),
-      .active_trim   (active_trim[10*lane+:10]),
-      .lane_mag      (lane_mag),
-      .lane_corr     (lane_corr),
-      .block_mag     (lane_mag[16*lane+:16]),
-      .block_corr    (lane_corr[17*lane+:17]),
-      .shadow_wen    (est_wen[lane]),
-      .shadow_offset (est_offset[16*lane+:16]),
-      .shadow_gain   (est_gain[16*lane+:16]),
-      .shadow_trim   (est_trim[10*lane+:10]),
-      .swap_req      (est_swap_lane[lane]),
-      .status_mean   (est_mean[16*lane+:16]),
-      .status_mag    (est_mag[16*lane+:16]),
-      .status_corr   (est_corr[16*lane+:16])
+      .clk            (core_clk),
+      .rst_n          (rst_n),
+      .sample_a       (corrected[16*lane+:16]),
+      .sample_a_prev  (corrected[16*((lane+7)%8)+:16]),
+      .sample_a_next  (corrected[16*(lane+1)+:16]),
+      .sample_b       (corrected[16*(lane+4)+:16]),
+      .sample_b_prev  (corrected[16*(lane+3)+:16]),
+      .sample_b_next  (corrected[16*((lane+5)%8)+:16]),
+      .y_valid        (corrected_valid[0]),
+      .y_frame        (corrected_frame[0]),
+      .block_log2     (block_log2),
+      .bg_enable      (bg_enable),
+      .dead_band      (dead_band),
+      .step_offset    (step_offset),
+      .step_gain      (step_gain),
+      .step_trim      (step_trim),
+      .active_offset  (active_offset[16*lane+:16]),
+      .active_gain    (active_gain[16*lane+:16]),
+      .active_trim    (active_trim[10*lane+:10]),
+      .reference_mag  (block_mag[15:0]),
+      .reference_corr (block_corr[16:0]),
+      .block_mag      (block_mag[16*lane+:16]),
+      .block_corr     (block_corr[17*lane+:17]),
+      .shadow_wen     (est_wen[lane]),
+      .shadow_offset  (est_offset[16*lane+:16]),
+      .shadow_gain    (est_gain[16*lane+:16]),
+      .shadow_trim    (est_trim[10*lane+:10]),
+      .swap_req       (est_swap_lane[lane]),
+      .status_mean    (est_mean[16*lane+:16]),
+      .status_mag     (est_mag[16*lane+:16]),
+      .status_corr    (est_corr[16*lane+:16])
     );
   end
 

@@ -431,7 +431,9 @@ module regfile #(
     rdata_q <= (acc_write || !reg_hit) ? 32'd0 : ((page == PAGE_MISC) ? misc_data : lane_data);
   end
 
-  assign acc_err   = err_q;
+  // A shadow write that lands while a coefficient swap is pending is refused by swap_ctrl in the same cycle,
+  // so its error is added here rather than in the start cycle.
+  assign acc_err   = err_q || (write_shadow && coef_swap_pending);
   assign acc_rdata = rdata_q;
 
 endmodule

@@ -21,11 +21,10 @@ module sequencer #(
   output logic [63:0] res_phase,
   output logic [63:0] res_amplitude,
   output logic        cal_wen,
-  output logic [1:0]  cal_lane,
-  output logic [15:0] cal_offset,
-  output logic [15:0] cal_gain,
-  output logic [9:0]  cal_trim,
-  output logic        cal_swap_req
+  input  logic        cal_ack,
+  output logic [63:0] cal_offset,
+  output logic [63:0] cal_gain,
+  output logic [39:0] cal_trim
 );
 
   localparam int WIDTH = 26;
@@ -39,8 +38,7 @@ module sequencer #(
     SOLVE,
     FIT,
     FINAL,
-    WRITE,
-    SWAP
+    WRITE
   } state_t;
 
   state_t      state;
@@ -49,8 +47,6 @@ module sequencer #(
   logic        last_lane;
   logic [8:0]  row;
   logic        row_last;
-  logic [1:0]  write_lane;
-  logic [3:0]  write_select;   // one-hot copy of write_lane
   logic        counting;
 
   logic                    arm;
@@ -83,6 +79,7 @@ module sequencer #(
       tone_en  <= 1'b0;
       done     <= 1'b0;
       counting <= 1'b0;
+      cal_wen  <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -130,18 +127,20 @@ module sequencer #(
         end
         FINAL: begin
           if (fit_done) begin
-            state <= WRITE;
+            state    <= WRITE;
+            counting <= 1'b0;
+            cal_wen  <= 1'b1;
           end
         end
         WRITE: begin
-          if (write_lane == 2'd3) begin
-            state    <= SWAP;
-            counting <= 1'b0;
+          if (cal_ack) begin
+            state   <= IDLE;
+            done    <= 1'b1;
+            cal_wen <= 1'b0;
           end
         end
         default: begin
           state <= IDLE;
-          done  <= 1'b1;
         end
       endcase
     end
@@ -173,16 +172,6 @@ module sequencer #(
     end else if (next_row) begin
       row      <= row + 9'd1;
       row_last <= (row == 9'd510);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (state == FINAL) begin
-      write_lane   <= 2'd0;
-      write_select <= 4'b0001;
-    end else if (state == WRITE) begin
-      write_lane   <= write_lane + 2'd1;
-      write_select <= {write_select[2:0], 1'b0};
     end
   end
 
@@ -314,45 +303,11 @@ module sequencer #(
   );
 
   // COEFFICIENT WRITES
-  logic write_clk;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cal_wen      <= 1'b0;
-      cal_swap_req <= 1'b0;
-    end else begin
-      cal_wen      <= (state == WRITE);
-      cal_swap_req <= (state == SWAP);
-    end
-  end
-
-  clock_gate u_write_gate (
-    .clk     (clk),
-    .enable  (state == WRITE),
-    .scan_en (scan_en),
-    .gclk    (write_clk)
-  );
-
-  logic [15:0] offset_pick;
-  logic [15:0] gain_pick;
-  logic [9:0]  trim_pick;
-
-  always_comb begin
-    offset_pick = '0;
-    gain_pick   = '0;
-    trim_pick   = '0;
-    for (int i = 0; i < 4; i++) begin
-      offset_pick = offset_pick | (res_offset[16*i +: 16] & {16{write_select[i]}});
-      gain_pick   = gain_pick | (res_gain[16*i +: 16] & {16{write_select[i]}});
-      trim_pick   = trim_pick | (res_trim[10*i +: 10] & {10{write_select[i]}});
-    end
-  end
-
-  always_ff @(posedge write_clk) begin
-    cal_lane   <= write_lane;
-    cal_offset <= offset_pick;
-    cal_gain   <= gain_pick;
-    cal_trim   <= trim_pick;
-  end
+  // The four lanes' results go to the shadow set in one write, which swap_ctrl takes once the set is unlocked,
+  // together with the swap request. The write is held until then, so a result is never lost. The results
+  // stay in the fit registers until the next calibration, so they need no copy here.
+  assign cal_offset = res_offset;
+  assign cal_gain   = res_gain;
+  assign cal_trim   = res_trim;
 
 endmodule

@@ -7,16 +7,15 @@ module swap_ctrl (
   input  logic [1:0]   host_coef_field,
   input  logic [15:0]  host_coef_wdata,
   input  logic         cal_wen,
-  input  logic [1:0]   cal_lane,
-  input  logic [15:0]  cal_offset,
-  input  logic [15:0]  cal_gain,
-  input  logic [9:0]   cal_trim,
+  input  logic [63:0]  cal_offset,
+  input  logic [63:0]  cal_gain,
+  input  logic [39:0]  cal_trim,
+  output logic         cal_ack,
   input  logic [3:0]   est_wen,
   input  logic [63:0]  est_offset,
   input  logic [63:0]  est_gain,
   input  logic [39:0]  est_trim,
   input  logic         host_coef_swap,
-  input  logic         cal_swap_req,
   input  logic         est_swap_req,
   input  logic         host_table_swap,
   input  logic         tbl_req,
@@ -51,15 +50,38 @@ module swap_ctrl (
   localparam logic [1:0]  FIELD_GAIN   = 2'd1;
   localparam logic [1:0]  FIELD_TRIM   = 2'd2;
 
+  // SHADOW LOCK
+  // The shadow set is locked from the cycle after a swap request is registered until the commit token has
+  // passed the slots' coefficient registers, one cycle after the boundary. The lock is a register, so the
+  // write selects below see it straight from a flop.
+  logic coef_lock;
+  logic coef_request;
+  logic cal_take;
+  logic est_take;
+
   // SHADOW WRITE SELECT
-  // One source writes a lane in a cycle: host over calibration over estimator.
+  // One source writes a lane in a cycle: host over calibration over estimator. While the set is locked, a
+  // host write is refused, an estimator write is dropped whole, and the calibration write waits.
   logic [3:0] host_hit;
-  logic [3:0] cal_hit;
+  logic [3:0] est_hit;
+
+  assign cal_take = cal_wen && !coef_lock;
+  assign est_take = !coef_lock;
+
+  // The acknowledge is registered. The sequencer drops its write a cycle after the take, when the lock that
+  // the take has set already refuses it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cal_ack <= 1'b0;
+    end else begin
+      cal_ack <= cal_take;
+    end
+  end
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      host_hit[lane] = host_coef_wen && (host_coef_lane == 2'(lane)) && (host_coef_field != 2'd3);
-      cal_hit[lane]  = cal_wen && (cal_lane == 2'(lane));
+      host_hit[lane] = host_coef_wen && (host_coef_lane == 2'(lane)) && (host_coef_field != 2'd3) && !coef_lock;
+      est_hit[lane]  = est_wen[lane] && est_take;
     end
   end
 
@@ -85,11 +107,11 @@ module swap_ctrl (
           if (host_coef_field == FIELD_TRIM) begin
             shadow_trim_q[lane] <= host_coef_wdata[9:0];
           end
-        end else if (cal_hit[lane]) begin
-          shadow_offset_q[lane] <= cal_offset;
-          shadow_gain_q[lane]   <= cal_gain;
-          shadow_trim_q[lane]   <= cal_trim;
-        end else if (est_wen[lane]) begin
+        end else if (cal_take) begin
+          shadow_offset_q[lane] <= cal_offset[16*lane+:16];
+          shadow_gain_q[lane]   <= cal_gain[16*lane+:16];
+          shadow_trim_q[lane]   <= cal_trim[10*lane+:10];
+        end else if (est_hit[lane]) begin
           shadow_offset_q[lane] <= est_offset[16*lane+:16];
           shadow_gain_q[lane]   <= est_gain[16*lane+:16];
           shadow_trim_q[lane]   <= est_trim[10*lane+:10];
@@ -107,12 +129,11 @@ module swap_ctrl (
   // every slot and register. Slot N's copy also loads lane N's active offset and trim, and slot N+4's loads
   // its gain. A request in the cycle of a boundary waits for the next one, because that commit copies the
   // shadow set as it was before the same cycle's writes.
-  logic       coef_request;
   logic       boundary;
   logic [7:0] coef_wait;
   logic [7:0] coef_issue;
 
-  assign coef_request = host_coef_swap || cal_swap_req || est_swap_req;
+  assign coef_request = host_coef_swap || cal_take || (est_swap_req && est_take);
   assign boundary     = frame_in && valid_in;
   assign coef_issue   = coef_wait & {8{boundary}};
 
@@ -125,8 +146,18 @@ module swap_ctrl (
     end
   end
 
+  // The lock follows the pending flag and holds one cycle more after the commit. Since the commit clears
+  // only a pending flag, the pending flag or a new request is exactly the next lock.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      coef_lock <= 1'b0;
+    end else begin
+      coef_lock <= coef_wait[0] || coef_request;
+    end
+  end
+
   assign coef_commit       = coef_issue;
-  assign coef_swap_pending = coef_wait[0];
+  assign coef_swap_pending = coef_lock;
 
   // ACTIVE SET
   // The active set is also the commit set that the slots copy as their tokens pass, and its trims drive the
