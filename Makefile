@@ -3,12 +3,14 @@ THREADS ?= 8
 SIGNOFF_JOBS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all ci-signoff ci-early check-floorplan model bench signoff clean
+.PHONY: all ci-signoff ci-early check-floorplan model bench signoff signoff-run handoff clean
 
-all: place
+all: handoff
 
 include flow/flow.mk
 include flow/route.mk
+-include scripts/checks.mk
+-include scripts/scan.mk
 
 # SIGNOFF
 ci-signoff:
@@ -19,6 +21,16 @@ ci-early: build/flow/4_place.odb
 
 check-floorplan: build/flow/4_place.odb
 	python3 scripts/check_floorplan.py build/flow/4_place.odb
+
+# HAND-OFF AND FULL SIGN-OFF
+# The routed database, GDS, netlist, SPEF, LEF and one timing view a corner,
+# then the full sign-off run in both modes and the project's own checks.
+handoff: final gds views
+
+signoff-run: handoff
+	signoff run signoff/kcal.toml -j $(SIGNOFF_JOBS) --out build/signoff/full
+
+signoff: signoff-run checks scan-sim
 
 # MODELS
 model:

@@ -27,11 +27,19 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_128x64 */fak
 
 # TEST CONTROL
 # Functional operation has test_mode low, which selects the synchronized
-# resets. scan_en is left free, so the flow also repairs the shift paths.
+# resets.
 set_case_analysis 0 [get_ports test_mode]
+# scan_en is low in functional operation. It reaches the scan flops of all six
+# domains from one port, and is timed in shift mode, where one scan clock
+# drives them all and its changes between shift and capture matter.
+set_case_analysis 0 [get_ports scan_en]
 
 # PORT ELECTRICAL
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without the drivers, because the model
+# would count the driver's delay into every arc.
+if {![info exists ::views_without_drivers]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -84,6 +92,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set_output_delay {*}$outside -max $budget [get_ports "scan_out[$chain]"]
   set_output_delay {*}$outside -min 0 [get_ports "scan_out[$chain]"]
 }
+# The scan enable budget stands here as well, although case analysis holds
+# the port in this mode.
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 376.47 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]

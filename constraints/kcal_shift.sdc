@@ -9,9 +9,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST CONTROL
-# Shift mode holds scan enable and test mode high, so every flop takes its
-# scan input and every reset comes straight from its port.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode is high, so every reset comes straight from its port. scan_en is
+# left free, so that both the shift paths and the capture paths after a shift
+# are timed on the scan clock, and its own changes reach every SE pin in time.
 set_case_analysis 1 [get_ports test_mode]
 
 # DERATES

@@ -87,10 +87,12 @@ Resets
 ------
 
 Each domain has its own asynchronous active-low reset, synchronized inside. Each
-reset must be held for at least four cycles of the slowest clock it reaches, with
-that clock running: four ``core_clk`` cycles for ``core_rst_n``, four lane cycles
-for ``s_laneN_rst_n`` (which also reaches core), and four ``w_clk`` cycles for
-``w_rst_n``.
+reset must be held for at least four cycles of its clock, with that clock running:
+four ``core_clk`` cycles for ``core_rst_n`` and four ``w_clk`` cycles for
+``w_rst_n``. A lane reset has no minimum width. Core sees it through the lane's
+own reset synchronizer, which holds it until two lane edges after the release,
+and a lane whose clock has stopped stays in reset for core until the clock runs
+again.
 
 Any order of release works, because the block specification defines what a reset
 of each domain alone does. At power-up we recommend:
@@ -112,7 +114,8 @@ Test
 
 ``scan_en`` and ``test_mode`` are 0 in functional operation. In ``shift`` the top
 drives all six clock ports from its scan clock at up to 200 MHz and holds
-``scan_en`` and ``test_mode`` at 1. In ``test_mode`` the reset synchronizers are
+``test_mode`` at 1. ``scan_en`` is timed in ``shift`` with 40% of the scan period
+after the mean clock arrival, for the shift and for the capture cycles alike. In ``test_mode`` the reset synchronizers are
 bypassed, so every reset port then acts directly on its domain.
 
 There are 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``: chains 0 to 3 hold

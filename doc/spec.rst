@@ -77,9 +77,18 @@ from its own bank, with a phase that is unknown at power-up and drifts, so in
 groups. Every crossing is bounded with ``set_max_delay -ignore_clock_latency`` and
 released for hold with ``set_false_path -hold``.
 
-In ``shift`` the top drives every clock port from its scan clock, ``scan_en`` and
-``test_mode`` are held at 1 by case analysis, and one clock ``scan_clk`` is defined
-on all six ports. There is no clock mux inside the block.
+In ``shift`` the top drives every clock port from its scan clock, ``test_mode`` is
+held at 1 by case analysis, and one clock ``scan_clk`` is defined on all six ports.
+There is no clock mux inside the block.
+
+``scan_en`` is held at 0 by case analysis in ``func`` and left free in ``shift``.
+It reaches the SE pins of all six domains from one port, so in ``func`` its paths
+into the lane and cfg registers would be crossings from whatever clock its budget
+names, and its late arrival (40% of the period after the mean clock arrival) cannot
+meet the 700 ps crossing bound. In ``shift`` one clock reaches every SE pin, so its
+changes between shift and capture, the shift paths and the capture paths are all
+timed there at 200 MHz. The plan held ``scan_en`` at 1 in ``shift``. We changed
+this after the first clock-tree trial, where the ``func`` bound failed by 340 ps.
 
 Setup uncertainty is 3% of each period (28.235, 56.47, 240 and 150 ps) and hold
 uncertainty is 8 ps. Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF,
@@ -93,14 +102,31 @@ Each domain has its own asynchronous active-low reset port, synchronized inside 
 ``reset_sync``. These synchronizers are the only flops with an asynchronous clear.
 The rest of the control logic uses a synchronous reset, because the ASAP7 scan
 flops have no asynchronous one, and datapath registers are not reset. In
-``test_mode`` every synchronizer is bypassed so that the tester drives reset from
-the port.
+``test_mode`` every reset synchronizer is bypassed so that the tester drives reset
+from the port.
 
-A reset must be held at the port for at least four cycles of the slowest clock it
-reaches, with that clock running. For a lane reset that is four lane cycles (eight
-core cycles). The lane alignment model shows why: with a shorter pulse, core can
-leave the lane's reset before the cleared write pointer has crossed, and reload its
-read pointer from a stale pointer.
+Core also needs to know when a lane is in reset. Its copy is not a second reset
+synchronizer on the lane's port. It is the output of the lane's own reset
+synchronizer, taken into core through a ``sync_2ff`` (``g_lane_reset[N].u_core_sync``),
+so both of its edges are synchronous to core and it is crossed like any other lane
+signal (see Crossing plan). This fixes the order of events:
+
+* The lane synchronizer asserts as soon as the port falls and stops the lane's
+  writes at once. Core sees the reset two core edges later, at least one edge
+  before the cleared write pointer has passed the pointer synchronizer and the
+  binary pointer register.
+* The lane synchronizer releases on the second lane edge after the port rises,
+  and the lane clears its write pointer on the lane edges before that. Core
+  releases two core edges later, and then parks every read pointer for the
+  8-cycle flush on a pointer that has already been cleared.
+
+A lane reset therefore needs no minimum width at the port. Its synchronizer stays
+asserted for at least one lane period, so core sees every pulse, and with the lane
+clock stopped core sees the lane in reset until the clock runs again. In
+``test_mode`` the lane synchronizer passes the port through, and core sees it two
+core clock edges later through the same ``sync_2ff``. ``core_rst_n`` and
+``w_rst_n`` must each be held for at least four cycles of the slowest clock they
+reach, with that clock running.
 
 .. list-table:: What a reset of one domain alone does
    :header-rows: 1
@@ -117,13 +143,13 @@ read pointer from a stale pointer.
        after the reset (see the interface specification).
    * - ``s_laneN_rst_n``
      - lane N
-     - Clears the lane's write pointer. The same port enters core through its
-       own reset synchronizer, which asserts at once. From the first core edge
-       that sees it, core drops ``n_valid``, shows ``STATUS[8+N]``, sets
-       ``EVENTS[N]`` and holds every lane in the flush state, with each read
-       pointer parked on its synchronized write pointer. The core-side
-       synchronizer releases two core edges after the port, and every lane then
-       searches again after the 8-cycle flush. Register access goes on.
+     - Stops the lane's writes and clears its write pointer. Core sees the
+       lane's synchronized reset two core edges after the lane synchronizer
+       changes. From the first core edge that sees it, core drops ``n_valid``,
+       shows ``STATUS[8+N]``, sets ``EVENTS[N]`` and holds every lane in the
+       flush state, with each read pointer parked on its synchronized write
+       pointer. After the release every lane searches again after the 8-cycle
+       flush. Register access goes on.
    * - ``w_rst_n``
      - cfg
      - Aborts the handshake and drops ``w_ack``. An access that core has already
@@ -218,8 +244,17 @@ is a cycle in which deskew presents a frame's first samples to the slots
   stood before that cycle's writes. Each slot loads its own copy as the token
   passes, so the new set applies from the frame's first sample on every slot. The
   active trims are the trim output registers, so ``s_laneN_trim`` changes on the
-  same edge. A request or a shadow write in the boundary cycle itself belongs to
-  the next boundary. Requests before one boundary merge into one commit.
+  same edge. A request in the boundary cycle itself belongs to the next boundary.
+  Requests before one boundary merge into one commit.
+* The shadow set is locked while a commit is pending, so a commit copies exactly
+  the set that stood when it was requested. The lock is one register in
+  ``swap_ctrl``, set in the cycle after a request and cleared in the cycle after
+  the boundary, once the slots have loaded their copies. It is ``STATUS[3]``.
+  While it is set, a host shadow write is refused (``w_err``), an estimator
+  block end writes nothing and requests nothing, and the sequencer's write
+  waits. The selects of the shadow write mux and the acknowledge to the sequencer
+  take the lock straight from its flop, and ``regfile`` adds the refusal to the
+  error of the write in the cycle in which it lands.
 * The shadow set keeps the latest values, so the estimators always step from the
   set in use. Shadow writes that meet are resolved per lane. In a cycle in which
   the host writes any field of lane L, a calibration or estimator write to lane L
@@ -233,7 +268,11 @@ is a cycle in which deskew presents a frame's first samples to the slots
   like the token, and the table half status changes on the edge after the
   boundary cycle. New table writes are held from the swap request until two
   cycles after the flip, when the flipped sample has passed the table read of
-  every slot, so they land in the new shadow half.
+  every slot, so they land in the new shadow half. The last sample under the old
+  select reads its table on the edge that ends the boundary cycle, and a held
+  write reaches the macro four edges later at the earliest, so it never changes
+  an entry that a sample under the old select still reads. ``STATUS[4]`` covers
+  the whole hold.
 * The token and the select are replicated for every slot and stage, with keep
   attributes, so that every slot and every table read mux switches on the same
   sample index.
@@ -271,13 +310,21 @@ amplitude is A = sqrt(a^2 + b^2) and the phase is atan2(-b, a), both by a CORDIC
 cell in vectoring mode. Offset, amplitude and phase are rounded half up (a half is
 added before the final shift), the gain comes from a CORDIC division whose start
 value does the rounding, and the trim product is exact and floored. Every result
-saturates to its field. The formats are in the interface specification. The four
-lanes' calibration writes are issued in consecutive cycles, and one coefficient
-swap request follows them.
+saturates to its field. The formats are in the interface specification. The
+sequencer then raises one write for all four lanes, taken straight from the fit's
+result registers, and holds it until ``swap_ctrl`` takes it with the shadow set
+unlocked. The take writes the four lanes and registers the swap request in the
+same cycle, so no commit can fall between two lanes' results.
+
+The phase of each lane is taken relative to lane 0 before the mean. ``fit_unit``
+stores each angle in 24 bits (2^-24 turn), subtracts lane 0's angle and keeps the
+low 24 bits, which wraps the difference into -0.5 .. 0.5 turn. The three
+differences are summed without truncation, and each error is 4 x difference -
+sum + 512, shifted right by 10 and saturated to 16 bits.
 
 ``SOLVE_CYCLES`` counts core cycles from the edge at which the array starts on
-lane 0's first row to the edge at which the sequencer issues lane 3's calibration
-write, one edge before lane 3's shadow set is written. It covers the four solves
+lane 0's first row to the edge at which the sequencer raises its calibration write,
+one edge before the shadow set is written when nothing holds the write. It covers the four solves
 and fits, not the settle time or the capture. The count runs during a calibration
 and holds from its end until the next one starts.
 
@@ -293,18 +340,20 @@ and holds from its end until the next one starts.
    * - 9 cells
      - 28
      - 57,344
-     - 58,716
-     - 1,372
-     - 528,444
+     - 58,712
+     - 1,368
+     - 528,408
    * - 3 cells (folded, the build)
      - 84
      - 172,032
-     - 173,852
-     - 1,820
-     - 521,556
+     - 173,848
+     - 1,816
+     - 521,544
 
 The locked goal is solve cycles times solver cells at most 540,000, so both builds
-meet it.
+meet it. The three-cell figure was measured after the calibration write became a
+single write. The nine-cell figure is the earlier measurement less the same four
+cycles, and was not simulated again.
 
 Background estimators
 ~~~~~~~~~~~~~~~~~~~~~
@@ -326,9 +375,14 @@ word as its neighbour, and lane 3's second sample takes slot 0 of the next word.
   which holds 2^14 samples of a 16-bit term and of a 17-bit difference.
 
 At a block end the mean and magnitude are the 16-bit slices of the sums shifted
-by B (a floor), and the correlation keeps 17 bits for the decisions. The four
-lanes compare against their mean without rounding (4 x own value against the sum,
-and 4 x dead band). With ``bg_enable`` set at the decision, every lane writes
+by B (a floor), and the correlation keeps 17 bits for the decisions. Lane 0 is
+the reference for gain and trim. Lanes 1 to 3 compare their magnitude and
+correlation with lane 0's (an exact 17-bit and 18-bit difference against the dead
+band), and lane 0's own gain and trim never step. Its offset still steps, because
+the offset has an absolute target of zero mean. A comparison against the four-lane
+mean would leave the mean itself free: near balance, noise splits the signs three
+to one, each such block moves the mean by half a step, and the trims walk to an end
+stop. With ``bg_enable`` set at the decision, every lane writes
 active + step into the shadow set, saturated to the field, and one coefficient
 swap is requested if any lane has a non-zero step. The decision rules are in the
 interface specification.
@@ -338,7 +392,7 @@ when one step moves the estimate by less than twice the dead band. With the rese
 dead band of 16 (one LSB in the 1/16 LSB scale of y):
 
 * an offset step s moves the lane mean by about s, so s must stay below 32.
-* a gain step g moves the mean magnitude by about mag x g / 16384, which for a
+* a gain step g moves the lane's magnitude by about mag x g / 16384, which for a
   full-scale tone (mag about 19,400) means g below 27.
 * a trim step moves the phase correlation by an amount set by the bank's delay per
   trim LSB, which the chip team measures, and the same rule applies.
@@ -415,13 +469,13 @@ Crossing plan
      - ``cfg_clk``
      - read data and error (held)
      - qualified by the acknowledge
+   * - ``laneN_clk``
+     - ``core_clk``
+     - the lane's synchronized reset (``g_lane_reset[N].u_lane_reset``)
+     - ``sync_2ff``
    * - reset ports
      - own domain
      - ``core_rst_n``, ``s_laneN_rst_n``, ``w_rst_n``
-     - ``reset_sync``
-   * - ``s_laneN_rst_n``
-     - ``core_clk``
-     - the lane's reset as seen by core
      - ``reset_sync``
 
 No other clock pair may appear. Every crossing data path has
@@ -773,7 +827,7 @@ Scan
 Scan uses 16 chains, stitched by placement: chains 0 to 3 are the lanes, chain 4
 is cfg, and chains 5 to 15 are core. No chain crosses a clock domain, and none ends
 on a synchronizer's first stage. The floorplan script turns every plain flop into
-its scan twin. The 20 reset-synchronizer flops keep their asynchronous clear and
+its scan twin. The 12 reset-synchronizer flops keep their asynchronous clear and
 stay off the chains, because ASAP7 has no scan flop with one. Clock gates are ICG
 cells with SE on ``scan_en``.
 
@@ -903,7 +957,7 @@ Three cells come nearer 50,000, so ``SOLVER_CELLS`` = 3 is the build, and it is
 the default of the top and of the flow. Both counts exceed the plan's estimate, for
 the reasons given under Area. The locked goal is solve cycles times solver cells at
 most 540,000, which holds each build to its own rate. The folded build measures
-173,852 solve cycles (521,556 cell-cycles) and the full build 58,716 (528,444), so
+173,848 solve cycles (521,544 cell-cycles) and the full build 58,712 (528,408), so
 the rule could not choose a build that misses the goal.
 
 Formal models
@@ -963,7 +1017,7 @@ any phase and a skew of up to three core cycles, the 8-entry FIFO with pointers
 kept relative to the read pointer, the pointer synchronizers (which may take the
 old or new value of a pointer that just moved), search, accept window, hold
 timeout, release, lockstep reads, the marker and fill checks with ``auto_realign``
-set, lane resets of at least the minimum width, core resets, and drift. A lane may
+set, lane resets of at least four lane cycles, core resets, and drift. A lane may
 slip by one core cycle at each marked word, so at most once a frame, without bound
 on the total. F is 8 words. It checks that the lanes are released only with both
 marked words at the head and never on different frames, that no word leaves with
@@ -979,7 +1033,11 @@ Decisions that the model forced:
   synchronized write pointer. Searching on from the head lets a lane take the same
   held marked word again with a fresh hold count, and after a fill flag it keeps
   the excess fill, so the fill at release exceeds 6.
-* A lane reset must be held for at least four lane cycles.
+* Core must not leave a lane's reset before the lane's cleared write pointer has
+  crossed. The model found this with resets at the port of at least four lane
+  cycles. The RTL now takes core's copy from the lane's reset synchronizer (see
+  Resets), which gives the same order for a pulse of any length. The model still
+  drives resets of at least four lane cycles and has not been changed for it.
 * F must exceed five words, because a wrong frame must arrive after the hold
   timeout. At F = 4 the model locks on different frames.
 * Either guard against a wrong frame suffices alone at this skew. The model also

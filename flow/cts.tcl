@@ -1,22 +1,7 @@
-set platform $::env(PLATFORM_DIR)
-set out $::env(FLOW_DIR)
+source flow/corners.tcl
 set reports_dir $out/reports/cts
 file mkdir $reports_dir
 
-# LIBRARIES
-# Setup is repaired at SS and hold at SS and FF. The SRAM views are typical
-# only, so both corners read the same file and the SDC derates them by 10%.
-define_corners slow fast
-foreach vt {L R} {
-  foreach group {SEQ SIMPLE AO OA INVBUF} {
-    read_liberty -corner slow [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_*]] 0]
-    read_liberty -corner fast [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_FF_*]] 0]
-  }
-}
-foreach macro {fakeram7_128x64 fakeregfile_128x64} {
-  read_liberty -corner slow $platform/lib/NLDM/$macro.lib
-  read_liberty -corner fast $platform/lib/NLDM/$macro.lib
-}
 read_db $out/4_place.odb
 read_sdc $::env(SDC_FUNC)
 
@@ -253,6 +238,45 @@ foreach name {core_clk lane0_clk lane1_clk lane2_clk lane3_clk} {
   }
   puts [format "%s: %d delay buffers, nominal insertion %.1f ps" $name $count $nominal]
 }
+
+# SRAM CLOCKS NO LATER THAN THE REGISTERS
+# A macro's own buffer beside a leaf buffer still came out 15 to 48 ps after
+# the register mean, which costs hold on every macro input. A macro clock pin
+# later than the register mean of its tree moves its buffer up to the net
+# that feeds the branch buffer, one level at a time, until it is early.
+set register_mean [dict create]
+foreach name {core_clk lane0_clk lane1_clk lane2_clk lane3_clk} {
+  dict set register_mean $name [mean [lindex [tree_arrivals $name] 0]]
+}
+dict for {macro entries} $macro_pins {
+  lassign [lindex $entries 0] iterm original
+  set clock [dict get $clock_of_port $original]
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set moves 0
+  while {$moves < 4} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival <= [dict get $register_mean $clock]} {
+      break
+    }
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    set input [$buffer findITerm A]
+    set parent_driver [[$input getNet] getFirstOutput]
+    if {$parent_driver eq "NULL"} {
+      break
+    }
+    set parent_input [[$parent_driver getInst] findITerm A]
+    if {$parent_input eq "NULL" || [$parent_input getNet] eq "NULL"} {
+      break
+    }
+    set parent [$parent_input getNet]
+    $input disconnect
+    $input connect $parent
+    estimate_parasitics -placement
+    incr moves
+  }
+  puts [format "SRAM clock %s: %.1f ps against the register mean %.1f ps after %d moves" $macro \
+    [get_property $pin arrival_max_rise] [dict get $register_mean $clock] $moves]
+}
 detailed_placement
 
 # PORT BUDGETS AND REPAIR
@@ -265,19 +289,8 @@ report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
-# With the tree built, the delay of a port starts at the late mean clock
-# arrival of about 370 ps, and its capture register sees the early one, so
-# every scan_en path loses the 35 ps of OCV on the tree. The 700 ps bound from
-# core_clk into the register port ignores clock latency and so loses the whole
-# insertion. scan_en then fails by 25 to 360 ps on a shared repeater tree that
-# per-endpoint repair cannot mend, and setup repair stalls on it. Its setup is
-# set aside while repair runs, and the SDC is read once more afterwards, so
-# the reports time it.
-set_false_path -setup -from [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
-unset_path_exceptions -setup -from [get_ports scan_en]
-read_sdc $::env(SDC_FUNC)
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -323,50 +336,9 @@ foreach clock [all_clocks] {
 puts $summary "Late arrivals at SS, 5% derate included, at register clock pins from the clock port. Nominal is mean over 1.05."
 close $summary
 
-set summary $reports_dir/summary.txt
-report_tns -digits 1 > $summary
-report_wns -digits 1 >> $summary
-report_worst_slack -max -digits 1 >> $summary
-report_worst_slack -min -digits 1 >> $summary
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
-with_output_to_variable area {report_design_area}
-set file [open $summary a]
-puts $file $area
-close $file
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
-  -digits 1 > $reports_dir/setup.txt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
-  -digits 1 > $reports_dir/hold.txt
+source flow/reports.tcl
+stage_reports $reports_dir
 report_cts -out_file $reports_dir/cts.txt
-
-# Worst setup and hold slack by start, so that the port paths that the SDC
-# refers to the mean clock arrival stand apart from the register paths.
-proc slack_of {args} {
-  set found {}
-  foreach delay {max min} {
-    set paths [find_timing_paths {*}$args -path_delay $delay -group_path_count 1 -sort_by_slack]
-    lappend found [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
-  }
-  return $found
-}
-set reset_ports [get_ports {core_rst_n s_lane0_rst_n s_lane1_rst_n s_lane2_rst_n s_lane3_rst_n w_rst_n}]
-set data_ports {}
-foreach port [all_inputs] {
-  if {[lsearch -exact {scan_en test_mode core_rst_n s_lane0_rst_n s_lane1_rst_n s_lane2_rst_n s_lane3_rst_n w_rst_n
-    core_clk s_lane0_clk s_lane1_clk s_lane2_clk s_lane3_clk w_clk} [get_full_name $port]] < 0} {
-    lappend data_ports $port
-  }
-}
-set classes [open $reports_dir/classes.txt w]
-puts $classes [format "%-14s %10s %10s" start "setup(ps)" "hold(ps)"]
-foreach {name start} [list registers [all_registers] data_inputs $data_ports scan_en [get_ports scan_en] \
-  resets $reset_ports] {
-  lassign [slack_of -from $start] setup hold
-  puts $classes [format "%-14s %10s %10s" $name $setup $hold]
-  report_checks -from $start -path_delay max -group_path_count 3 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $reports_dir/setup_$name.txt
-}
-close $classes
 
 global_connect
 write_db $out/5_cts.odb

@@ -36,12 +36,16 @@ source $platform/openRoad/make_tracks.tcl
 
 # COLUMNS
 # West to east: register port, lanes 0 to 3, then calibration. A lane column
-# holds two upright table macros with a pin channel of at least 5 um between
-# them, and the calibration column takes the rest for the solver, the
-# estimators and the records.
+# holds two upright table macros that face each other across the slot logic,
+# and the calibration column takes the rest for the solver, the estimators and
+# the records. Each table brings about 200 signal pins on one 33.6 um edge,
+# so the channel between a pair carries some 400 nets. At an eighth of the
+# core per lane the channel was 10.8 um wide and detailed routing left 17
+# nets unroutable at the pin edges. A lane column of 15% of the core width
+# widens the channel to about 16.5 um.
 set core_width [expr {$core_x1 - $core_x0}]
 set cfg_width [expr {0.06 * $core_width}]
-set lane_width [expr {0.125 * $core_width}]
+set lane_width [expr {0.15 * $core_width}]
 set lane_x0 [expr {$core_x0 + $cfg_width}]
 set east_x0 [expr {$lane_x0 + 4 * $lane_width}]
 proc lane_column {lane} {
@@ -93,6 +97,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
 
 # Record macros sit two by two at the west side of the calibration column,
 # pins turned east towards the solver, with a pin channel between the pairs.
+# A 6 um channel left seven nets unroutable at the pin edges of the western
+# pair.
 set records [macros_of fakeram7_128x64]
 if {[llength $records] != 4} {
   error "expected 4 record macros, found [llength $records]"
@@ -100,7 +106,7 @@ if {[llength $records] != 4} {
 set record_master [[lindex $records 0] getMaster]
 set record_width [expr {[$record_master getWidth] / double($dbu)}]
 set record_height [expr {[$record_master getHeight] / double($dbu)}]
-set channel 6.0
+set channel 14.0
 for {set lane 0} {$lane < 4} {incr lane} {
   set x [expr {$east_x0 + $edge_gap + ($lane % 2) * ($record_width + $channel)}]
   set y [expr {$core_y0 + $channel + ($lane / 2) * ($record_height + $channel)}]
@@ -108,13 +114,15 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 
 # ROWS AND TAPS
-# Rows stop a little short of every macro, and taps follow the kit's distance.
-set macro_halo 1.08
+# Rows stop 4 um short of a macro's side edges, so that the pins keep their
+# access on M2 to M4 and the hold buffers of the macro inputs stand just
+# beyond, and 1 um short of its top and bottom. Taps follow the kit's
+# distance.
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $macro_halo \
-  -halo_width_y $macro_halo
+  -halo_width_x 4.08 \
+  -halo_width_y 1.08
 
 # M7 RESERVED BANDS
 # The top routes the sampling clock and serializer lanes in three vertical

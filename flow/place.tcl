@@ -11,13 +11,14 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # PORT BUFFERS
 # buffer_ports and repair_design skip a net that case analysis holds, so
-# test_mode is released while they run. Otherwise its 60 fF of wire from the
-# east edge to the reset synchronizers is left on the port, and its slew
-# spreads through the synchronizers' bypass gates into every reset net.
+# test_mode and scan_en are released while they run. Otherwise the 60 fF of
+# wire from the east edge to the reset synchronizers is left on the port, and
+# its slew spreads through the synchronizers' bypass gates into every reset net.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG* DHLx* DLLx*}
-unset_case_analysis [get_ports test_mode]
+set test_ports [get_ports {test_mode scan_en}]
+unset_case_analysis $test_ports
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
-set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 $test_ports
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
@@ -27,11 +28,10 @@ global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 # timing-driven placement leaves it a slew-driven tree several thousand
 # buffers large. That tree is removed. The SE pins of each clock domain are
 # split by recursive bisection into compact groups, each driven by a buffer at
-# its centroid, and the buffers are grouped again until one root is left. The
-# register port's SE pins are timed on core_clk under the 700 ps crossing
-# bound, 230 um from the port, so they hang on a repeater chain straight from
-# the port buffer, and one buffer beside the port buffer drives the other
-# roots.
+# its centroid, and the buffers are grouped again until one root is left.
+# Each root, and the register port's SE pins 230 um from the port, hangs on a
+# repeater chain of its own from the port buffer. One buffer beside the port
+# that drove all roots left up to 660 ps of slew at the far lane roots.
 proc scan_enable_net {} {
   set port_net [[ord::get_db_block] findNet scan_en]
   set port_buffer [[lindex [$port_net getITerms] 0] getInst]
@@ -131,16 +131,18 @@ dict for {clock pins} $domains {
     lappend roots {*}[build_tree $scan_enable $pins scan_enable_$clock $levels]
   }
 }
-set port_buffer [pin_location [get_pins -of_objects $scan_enable -filter "direction == output"]]
-insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net $scan_enable -load_pins [lmap pin $roots {lindex $pin 0}] \
-  -location [lrange $port_buffer 1 2] -buffer_name scan_enable_trunk -net_name scan_enable_trunk
+set trunk 0
+foreach root $roots {
+  build_chain $scan_enable [list $root] scan_enable_trunk_$trunk BUFx16f_ASAP7_75t_L 75.0
+  incr trunk
+}
 build_chain $scan_enable [dict get $domains cfg_clk] scan_enable_cfg_clk BUFx16f_ASAP7_75t_L 75.0
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
-unset_case_analysis [get_ports test_mode]
+unset_case_analysis $test_ports
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 $test_ports
 
 # SETUP REPAIR
 repair_timing -setup -repair_tns 100 -verbose

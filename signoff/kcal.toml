@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 # MACROS
 [[macro]]
@@ -45,6 +45,11 @@ reason = "FIFO entries are read only once the synchronized write pointer covers 
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["g_lane_reset[*].u_lane_reset.*"]
+reason = "each lane's synchronized reset into core, two stages, so that core sees both edges on its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_cfg_port.cfg_req_q"]
 reason = "register port request level into core"
 
@@ -67,7 +72,7 @@ reason = "read data and error are held while the acknowledge is up"
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "w_rst_n", "s_lane0_rst_n", "s_lane1_rst_n", "s_lane2_rst_n", "s_lane3_rst_n"]
-reason = "reset ports are asynchronous pins, each taken through its own reset synchronizer, the lane resets into core as well"
+reason = "reset ports are asynchronous pins, each taken through its own reset synchronizer"
 
 [[crossing]]
 scheme = "other"
