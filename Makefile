@@ -9,8 +9,10 @@ all: handoff
 
 include flow/flow.mk
 include flow/route.mk
--include scripts/checks.mk
--include scripts/scan.mk
+SPEF_SS ?= $(FLOW_DIR)/final_ss.spef
+SPEF_FF ?= $(FLOW_DIR)/final_ff.spef
+include scripts/checks.mk
+include scripts/scan.mk
 
 # SIGNOFF
 ci-signoff:

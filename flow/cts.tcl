@@ -123,7 +123,7 @@ dict for {macro entries} $macro_pins {
   lassign [$nearest getLocation] bx by
   insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [get_nets [$branch getName]] -load_pins $loads \
     -location [list [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]] \
-    -buffer_name ${clock}_macro -net_name ${clock}_macro
+    -buffer_name ${clock}_macro -net_name ${clock}_macro_net
   puts [format "SRAM clock %s: %d pins on a buffer beside %s, %.1f um away" $macro [llength $loads] \
     [$nearest getName] [expr {$best / double($dbu)}]]
 }
@@ -177,7 +177,7 @@ foreach name {core_clk lane0_clk lane1_clk lane2_clk lane3_clk} {
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name ${name}_gate_delay -net_name ${name}_gate_delay
+        -buffer_name ${name}_gate_delay -net_name ${name}_gate_delay_net
       incr padded
     }
   }
@@ -190,9 +190,21 @@ foreach name {core_clk lane0_clk lane1_clk lane2_clk lane3_clk} {
 # comes out shorter gets a chain of buffers at its clock port, which delays
 # every sink alike and leaves the skew as built. Arrivals here are the late
 # ones at SS, which carry the 5% derate, so the nominal figure is the late
-# one over 1.05.
+# one over 1.05. Insertion counts from the clock pin: the delay of the
+# driving cell that the SDC puts on the port (about 65 ps on the core port)
+# belongs to the top, and the timing views are written without it.
 set late_derate 1.05
 set insertion_target 350.0
+
+proc driver_delay {clock} {
+  set port [lindex [get_property [get_clocks $clock] sources] 0]
+  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  set arrivals {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
 
 proc tree_arrivals {clock} {
   set registers {}
@@ -214,7 +226,7 @@ foreach name {core_clk lane0_clk lane1_clk lane2_clk lane3_clk} {
   set bterm [$block findBTerm [get_full_name $port]]
   set box [$bterm getBBox]
   set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
-  set nominal [expr {[mean [lindex [tree_arrivals $name] 0]] / $late_derate}]
+  set nominal [expr {([mean [lindex [tree_arrivals $name] 0]] - [driver_delay $name]) / $late_derate}]
   set step 0.0
   set count 0
   while {$count < 40 && $nominal + max($step, 10.0) / 2 < $insertion_target} {
@@ -226,11 +238,11 @@ foreach name {core_clk lane0_clk lane1_clk lane2_clk lane3_clk} {
       set port_net [get_nets [[$bterm getNet] getName]]
       set loads [get_pins -of_objects $port_net -filter "direction == input"]
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port_net -load_pins $loads -location $location \
-        -buffer_name ${name}_delay -net_name ${name}_delay
+        -buffer_name ${name}_delay -net_name ${name}_delay_net
     }
     estimate_parasitics -placement
     set previous $nominal
-    set nominal [expr {[mean [lindex [tree_arrivals $name] 0]] / $late_derate}]
+    set nominal [expr {([mean [lindex [tree_arrivals $name] 0]] - [driver_delay $name]) / $late_derate}]
     if {$count > 0} {
       set step [expr {($nominal - $previous) / $needed}]
     }
@@ -318,14 +330,15 @@ puts "clock trunk nets: $trunks"
 # REPORTS
 estimate_parasitics -placement
 set summary [open $reports_dir/trees.txt w]
-puts $summary [format "%-10s %6s %6s %9s %9s %9s %9s %7s" clock sinks macros "mean(ps)" "nominal" "min(ps)" "max(ps)" "skew"]
+puts $summary [format "%-10s %6s %6s %9s %9s %9s %9s %7s %7s" clock sinks macros "mean(ps)" "nominal" "min(ps)" "max(ps)" "skew" "driver"]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   lassign [tree_arrivals $name] registers macros
   set sorted [lsort -real $registers]
-  set line [format "%-10s %6d %6d %9.1f %9.1f %9.1f %9.1f %7.1f" $name [llength $registers] [llength $macros] \
-    [mean $registers] [expr {[mean $registers] / $late_derate}] [lindex $sorted 0] [lindex $sorted end] \
-    [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+  set driver [driver_delay $name]
+  set line [format "%-10s %6d %6d %9.1f %9.1f %9.1f %9.1f %7.1f %7.1f" $name [llength $registers] [llength $macros] \
+    [mean $registers] [expr {([mean $registers] - $driver) / $late_derate}] [lindex $sorted 0] [lindex $sorted end] \
+    [expr {[lindex $sorted end] - [lindex $sorted 0]}] $driver]
   if {[llength $macros] > 0} {
     set sorted [lsort -real $macros]
     append line [format "   macros %.1f to %.1f" [lindex $sorted 0] [lindex $sorted end]]
@@ -333,7 +346,7 @@ foreach clock [all_clocks] {
   puts $summary $line
   puts $line
 }
-puts $summary "Late arrivals at SS, 5% derate included, at register clock pins from the clock port. Nominal is mean over 1.05."
+puts $summary "Late arrivals at SS, 5% derate included, at register clock pins from the clock port. Nominal is the mean less the port driver, over 1.05."
 close $summary
 
 source flow/reports.tcl

@@ -6,7 +6,7 @@ file mkdir $reports_dir
 # FILL
 # Filler cells close the rows ahead of routing, so that the router sees the
 # rails and wells as they will stand.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement -verbose
 

@@ -34,7 +34,7 @@ if {$setup < 0 || $hold < 0} {
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $reports_dir/drc.rpt -verbose 1
-  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
   global_connect
 }
 

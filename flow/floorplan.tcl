@@ -70,7 +70,13 @@ proc macros_of {master} {
   return $sorted
 }
 
+# The macros' M4 pins stand at a 0.144 um pitch, 0.06 um above a multiple of
+# it, and the M4 tracks at 0.048 um from 0.012 um. A macro whose origin is off
+# that grid puts its pins between tracks, and the detailed router then found
+# no access to a few of them (DRT-0255), so the origin is taken down to a
+# multiple of 0.048 um.
 proc place_at {inst x y orient} {
+  set y [expr {floor($y / 0.048) * 0.048}]
   $inst setOrient $orient
   $inst setLocation [um $x] [um $y]
   $inst setPlacementStatus FIRM

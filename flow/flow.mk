@@ -48,7 +48,7 @@ $(FLOW_DIR)/stamps/pdn: $(FLOW_DIR)/2_floorplan.odb FORCE
 	$(call stamp,flow/setup.tcl flow/pdn.tcl $<,$(DESIGN))
 
 $(FLOW_DIR)/stamps/place: $(FLOW_DIR)/3_pdn.odb FORCE
-	$(call stamp,flow/setup.tcl flow/place.tcl $(SDC_FUNC) $<,$(DESIGN) $(SOLVER_PATTERN) $(MULTIPLY_PATTERN) $(SWAP_PATTERN))
+	$(call stamp,flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl $(SDC_FUNC) $<,$(DESIGN) $(SOLVER_PATTERN) $(MULTIPLY_PATTERN) $(SWAP_PATTERN))
 
 # LIBRARIES
 # Yosys and ABC read plain Liberty, so the slow corner is unpacked here.
@@ -85,7 +85,7 @@ check-floorplan-case: $(FLOW_DIR)/4_place.odb
 	! python3 scripts/check_floorplan.py $(FLOW_DIR)/case/4_place.odb --sdc-func tests/cases/floorplan_bad.sdc \
 	  > $(FLOW_DIR)/case/check.log
 	@for miss in "faces west" "on M7" "not obstructed" "has no scan mux" "not on its supply net" \
-	  "s_lane4_data" "unconstrained output n_frame"; do \
+	  "s_lane4_data" "unconstrained output n_frame" "ends at fork_0"; do \
 	  grep -q "FAIL: .*$$miss" $(FLOW_DIR)/case/check.log || { echo "bad input not caught: $$miss"; exit 1; }; \
 	done
 	@echo "floorplan check caught every fault of the bad input"

@@ -23,6 +23,25 @@ set_case_analysis 0 $test_ports
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 
+# SCAN CHAINS
+# Stitched by location once the flops have their places, ahead of the
+# detailed placement.
+set block [ord::get_db_block]
+set scan_chain_file $out/scan_chains.txt
+source flow/scan_stitch.tcl
+
+# The scan inputs had no load when the ports were buffered, so each gets its
+# port buffer here, beside its pin.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+for {set chain 0} {$chain < 16} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set box [$bterm getBBox]
+  set loads [get_pins -of_objects [get_nets [[$bterm getNet] getName]] -filter "direction == input"]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [[$bterm getNet] getName]] -load_pins $loads \
+    -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+    -buffer_name scan_in_buffer -net_name scan_in_buffer_net
+}
+
 # SCAN ENABLE TREE
 # scan_en reaches about 10,000 SE pins of scan flops and clock gates, and
 # timing-driven placement leaves it a slew-driven tree several thousand
@@ -82,7 +101,7 @@ proc build_tree {net pins name levels} {
       set y [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 2}]] / [llength $group]}]
       set loads [lmap pin $group {lindex $pin 0}]
       insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location [list $x $y] \
-        -buffer_name ${name}_$level -net_name ${name}_$level
+        -buffer_name ${name}_$level -net_name ${name}_${level}_net
       set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] \
         -filter "direction == output"]]
       lappend inputs [list [get_pins -of_objects $buffer -filter "direction == input"] $x $y]
@@ -106,13 +125,12 @@ proc build_chain {net pins name cell spacing} {
     set fraction [expr {double($step) / $count}]
     set location [list [expr {[lindex $start 1] + $fraction * $dx}] [expr {[lindex $start 2] + $fraction * $dy}]]
     insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location $location \
-      -buffer_name $name -net_name $name
+      -buffer_name $name -net_name ${name}_net
     set net [get_nets -of_objects [lindex $loads 0]]
   }
   puts "scan enable $name: $count $cell"
 }
 
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set placed_tree [buffers_below [scan_enable_net]]
 if {[llength $placed_tree] > 0} {
   remove_buffers {*}$placed_tree

@@ -12,6 +12,7 @@ PIN_CHANNEL = 5.0             # um free of macros on a table macro's pin side
 PIN_LAYERS = {"north": {"M5"}, "south": {"M5"}, "west": {"M4", "M6"}, "east": {"M4", "M6"}}
 TOP_ROUTING_LAYER = "M7"
 SUPPLY_PIN_LAYER = "M9"
+SCAN_CHAINS = 16
 ASYNC_FLOPS = re.compile(r"^DFFASRHQN")   # reset synchronizers, no scan twin
 PLAIN_FLOPS = re.compile(r"^(DFF|DHL|DLL)")
 SCAN_FLOPS = re.compile(r"^SDF")
@@ -104,6 +105,62 @@ if {$::env(CHECK_MODE) eq "func"} {
       }
     }
   }
+
+  # Scan chains, from each scan_in through buffers to the SI pins and on to
+  # a scan_out.
+  proc scan_loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend found {*}[scan_loads [[$inst findITerm Y] getNet]]
+      } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $iterm
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend found "port:[$bterm getName]"
+      }
+    }
+    return $found
+  }
+  set visited [dict create]
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    set loads [scan_loads [$bterm getNet]]
+    set length 0
+    set end none
+    while {[llength $loads] == 1} {
+      set load [lindex $loads 0]
+      if {[string match port:* $load]} {
+        set end [string range $load 5 end]
+        break
+      }
+      set inst [$load getInst]
+      if {[dict exists $visited [$inst getName]]} {
+        set end loop
+        break
+      }
+      dict set visited [$inst getName] $chain
+      incr length
+      set loads [scan_loads [[$inst findITerm QN] getNet]]
+    }
+    if {[llength $loads] != 1} {
+      set end "fork_[llength $loads]"
+    }
+    puts "FACT chain $chain $length $end"
+  }
+  set missing 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^SDF} [[$inst getMaster] getName]] && ![dict exists $visited [$inst getName]]} {
+      incr missing
+    }
+  }
+  puts "FACT chain_missing $missing"
 
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -200,6 +257,8 @@ def judge(lines):
     cells = []
     pins = []
     obstructions = []
+    chains = []
+    chain_missing = None
     for fact in facts:
         kind, rest = fact[0], fact[1:]
         if kind == "die":
@@ -227,6 +286,10 @@ def judge(lines):
             failures.append(f"{rest[0]} is not placed")
         elif kind == "scan_enable_open":
             failures.append(f"scan flop {rest[0]} has its SE pin off scan_en")
+        elif kind == "chain":
+            chains.append((int(rest[0]), int(rest[1]), rest[2]))
+        elif kind == "chain_missing":
+            chain_missing = int(rest[0])
         elif kind == "grid_error":
             failures.append(f"power grid of {rest[0]}: {' '.join(rest[1:])}")
     if die is None or core is None:
@@ -342,6 +405,14 @@ def judge(lines):
         failures.append(f"flop {name} ({master}) has no scan mux")
     if len(plain) > 20:
         failures.append(f"... and {len(plain) - 20} more plain flops")
+    if len(chains) != SCAN_CHAINS or chain_missing is None:
+        failures.append(f"{len(chains)} scan chains traced, {SCAN_CHAINS} expected")
+    for chain, length, end in chains:
+        if end != f"scan_out[{chain}]":
+            failures.append(f"scan chain {chain} ends at {end} after {length} flops, not at scan_out[{chain}]")
+    if chain_missing:
+        failures.append(f"{chain_missing} scan flops are on no chain")
+    print(f"scan chains: {len(chains)}, lengths {' '.join(str(c[1]) for c in chains)}")
 
     # CONSTRAINTS
     section = None
