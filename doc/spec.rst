@@ -652,8 +652,11 @@ the register port west and the calibration east.
             and s_tone_en at mid-edge                                             test pins
 
 The floorplan script derives the columns from the core width: 6% for the register
-port (14.2 um), 12.5% for each lane column (29.7 um, from x = 15.6 to 134.3 um), and
-the remaining 104.5 um for the calibration column. Only the macros and pins are
+port (14.2 um), 15% for each lane column (35.6 um, from x = 15.6 to 158.1 um), and
+the remaining 80.7 um for the calibration column. The lane columns were 12.5% wide
+at first. Each table brings about 200 signal pins on one edge, and the 10.8 um
+channel between a facing pair left 17 nets unroutable in the first routing trial
+(runs/cts_1.rst). Only the macros and pins are
 fixed. The placer arranges the logic, and the macro and pin positions pull each
 unit into its column.
 
@@ -681,22 +684,28 @@ Macros
    * - records 0 and 1
      - ``fakeram7_128x64``
      - 16.72 x 21.6
-     - south-west corner of the calibration column, y = 7.35 um
+     - south-west corner of the calibration column, y = 15.31 um
      - MY (pins face east)
    * - records 2 and 3
      - ``fakeram7_128x64``
      - 16.72 x 21.6
-     - above records 0 and 1, y = 34.95 um
+     - above records 0 and 1, y = 50.93 um
      - MY (pins face east)
 
 Both masters have every signal pin on one long edge (the west edge in R0, on M4) and
 obstruct M1 to M4. The tables stand upright with their tops 16 um below the core's
 north edge, which leaves room for the output register row. Their pins face the slot
-logic between them, so the two pin sides share one channel of 10.8 um in the middle
-of the column. The records form a 2 x 2 group with 6 um between columns and rows,
-starting 1.08 um inside the calibration column and 6 um above the core's south
-edge, with their pins turned east towards the solver. Rows stop 1.08 um (four rows)
-short of every macro, and the same halo bounds the macro power grid. The script
+logic between them, so the two pin sides share one channel of 16.5 um in the middle
+of the column. The records form a 2 x 2 group with 14 um between columns and rows,
+starting 1.08 um inside the calibration column and 14 um above the core's south
+edge, with their pins turned east towards the solver. Rows stop 4.08 um short of a
+macro's side edges, to keep the pins' access free, and 1.08 um (four rows) short of
+its top and bottom. The macro power grid has a 1.08 um halo.
+
+The pins of both masters stand on M4 at a 0.144 um pitch, 0.06 um above a multiple
+of it, and the M4 tracks lie at 0.048 um from 0.012 um. Every macro origin is
+therefore taken down to a multiple of 0.048 um, which puts each pin on a track. In
+the second routing trial, macros off that grid left 6 pins without access. The script
 finds the macros by master and places them in instance-name order, which follows
 the slot and lane numbers.
 
@@ -814,9 +823,17 @@ Clock trees
 ``core_clk`` enters in the middle of the south edge. The core tree must have at
 most 80 ps of skew and a mean insertion of 350 ps (within 25 ps) at SS, because the
 top balances it against the down-converter. Each lane tree is built from its own
-pin, under its column, to the same targets. Macro clock pins are hung on the
-register tree after CTS. Tree roots and trunks get a double-width, double-spacing
-rule.
+pin, under its column, to the same targets. Insertion counts from the clock pin:
+the delay of the driving cell that the constraints put on the port belongs to the
+top, and the timing views are written without it. A tree that comes out short
+gets a chain of buffers at its pin.
+
+Macro clock pins are taken off the clock nets before the tree is built and hung on
+the register tree after it, each macro on a buffer of its own. The buffer first
+stands beside the nearest ungated leaf buffer, and moves up the tree one level at a
+time until the macro's clock arrives no later than the register mean, because each
+of the 1,444 macro inputs needs about 55 ps of hold. Tree roots and trunks get a
+double-width, double-spacing rule.
 
 At most 28% of the cells may be SLVT. Synthesis maps with LVT and RVT first, and
 SLVT is used only where the slack needs it.

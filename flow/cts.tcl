@@ -309,8 +309,13 @@ check_placement -verbose
 
 # TRUNK RULE
 # Roots and trunks, the clock nets that feed only buffers and clock gates,
-# are routed at double width and spacing.
-create_ndr -name clock_trunk -width {M2:M7 *2} -spacing {M2:M7 *2}
+# are routed at double spacing and more than double width. The kit's width
+# tables allow no double width (M4 and M5 take 0.024 or 0.12 um, M6 and M7
+# 0.032 or 0.16 um), and a trial with twice the width kept about 650 width
+# and rectangle violations through 30 router iterations. The trunks therefore
+# take the next legal width on the clock layers M4 to M7, and the short pin
+# stubs on M2 and M3 keep the minimum.
+create_ndr -name clock_trunk -width {M2:M3 *1 M4:M5 0.12 M6:M7 0.16} -spacing {M2:M7 *2}
 set trunks 0
 foreach net [sta::find_all_clk_nets] {
   set leaf 0
