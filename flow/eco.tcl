@@ -18,24 +18,15 @@ read_spef -corner slow $out/7_route.spef
 read_spef -corner fast $out/7_route.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-set setup [worst_slack -max]
-set hold [worst_slack -min]
 
 # REPAIR
-# Cells are added or resized only where the routed slack is negative, and
-# only their nets are routed again.
-if {$setup < 0 || $hold < 0} {
-  remove_fillers
-  global_route -start_incremental
-  if {$setup < 0} {
-    repair_timing -setup -repair_tns 100 -verbose
-  }
-  repair_timing -hold -hold_margin 5 -verbose
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -output_drc $reports_dir/drc.rpt -verbose 1
-  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-  global_connect
-}
+# A round of hold repair with an incremental global route and detailed route
+# in this session stopped without a message while the router built its guide
+# query (run T3). Until that is mended the stage only reports the routed
+# timing and passes the routed database on.
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 \
+  > $reports_dir/hold.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
+  > $reports_dir/setup.txt
 
 write_db $out/8_eco.odb

@@ -132,6 +132,47 @@ def tone_case(seed, k, amplitude, trim_scale, settle):
     return words, results
 
 
+def straddle_case(seed, k, amplitude, phases_degrees, trim_scale, settle):
+    """A coherent tone whose lane phases straddle half a turn at the first captured sample.
+
+    Like tone_case, the tone repeats every 64 lane samples, so every capture that starts on a frame
+    marker begins at the same tone phase. phases_degrees gives phi_L of the fit directly, so a
+    mean taken without wrapping lands half a turn away from the right one.
+    """
+    rng = random.Random(seed)
+    phase_inc = k * (1 << 16)
+    offsets = [rng.uniform(-40, 40) for _ in range(model.LANES)]
+    gains = [1.0 + rng.uniform(-0.03, 0.03) for _ in range(model.LANES)]
+    phases = [math.radians(degrees) for degrees in phases_degrees]
+
+    tone = []
+    for lane in range(model.LANES):
+        row = []
+        for i in range(TONE_PERIOD):
+            n = 4 * i + lane
+            value = offsets[lane] + amplitude * gains[lane] * math.cos(2 * math.pi * k * n / 256.0 + phases[lane])
+            row.append(max(-2048, min(2047, model.round_half_up(value))))
+        tone.append(row)
+
+    records = [[tone[lane][m % TONE_PERIOD] for m in range(model.RECORD_SAMPLES)]
+               for lane in range(model.LANES)]
+    results = model.calibration_results(records, phase_inc, trim_scale)
+
+    words = [0] * (TONE_PHASE + model.LANES)
+    words[0] = phase_inc
+    words[1] = trim_scale & 0xFFFF
+    words[2] = settle
+    for lane in range(model.LANES):
+        words[8 + lane] = results[lane]["offset"] & 0xFFFF
+        words[12 + lane] = results[lane]["gain"] & 0xFFFF
+        words[16 + lane] = results[lane]["phase"] & 0xFFFF
+        words[20 + lane] = results[lane]["amplitude"] & 0xFFFF
+        words[24 + lane] = results[lane]["trim"] & 0x3FF
+        for i in range(TONE_PERIOD):
+            words[TONE_BASE + TONE_PERIOD * lane + i] = tone[lane][i] & 0xFFF
+    return words, results
+
+
 def formula_tone_case(seed, phase_inc, amplitude, trim_scale, settle):
     """A tone near the specified limits whose phase step has low bits set, so it does not repeat.
 
@@ -189,6 +230,10 @@ def main():
 
     words, results = formula_tone_case(23, 876229, 1810.0, -2500, 300)
     path = write_words("calibration_3.hex", words)
+    print("%s: %s" % (path, results))
+
+    words, results = straddle_case(24, 37, 1400.0, (179.6, 179.8, 180.2, 180.4), 1700, 280)
+    path = write_words("calibration_4.hex", words)
     print("%s: %s" % (path, results))
 
 

@@ -64,8 +64,10 @@ class CoefficientBank:
 
     A coefficient swap request waits for the next output frame boundary, and every request that
     meets before it merges into one commit that copies the shadow set as it is at the boundary.
-    The table half select is separate: it flips only on a host table swap, after the write
-    queue has drained, at a frame boundary.
+    From the request until the commit, the shadow set is locked: a host write fails and changes
+    nothing, an estimator write is dropped whole and requests nothing, and calibration results
+    wait and are written once the commit is done. The table half select is separate: it flips
+    only on a host table swap, after the write queue has drained, at a frame boundary.
     """
 
     def __init__(self):
@@ -75,17 +77,39 @@ class CoefficientBank:
         self.coef_pending = False
         self.table_pending = False
         self.table_queue = 0
+        self.calibration_queue = []
 
     def write_shadow(self, field, lane, value):
+        """Host write; returns the w_err of the access."""
+        if self.coef_pending:
+            return 1
         self.shadow[field][lane] = value
+        return 0
 
     def estimator_write(self, lane, offset_step, gain_step, trim_step):
         """Shadow = active + step; request a swap only when a step is non-zero."""
-        self.shadow["offset"][lane] = wrap(self.active["offset"][lane] + offset_step, 16)
-        self.shadow["gain"][lane] = (self.active["gain"][lane] + gain_step) & 0xFFFF
-        self.shadow["trim"][lane] = wrap(self.active["trim"][lane] + trim_step, 10)
+        if self.coef_pending:
+            return
+        self.shadow["offset"][lane] = saturate(self.active["offset"][lane] + offset_step, 16)
+        self.shadow["gain"][lane] = max(0, min(0xFFFF, self.active["gain"][lane] + gain_step))
+        self.shadow["trim"][lane] = saturate(self.active["trim"][lane] + trim_step, 10)
         if offset_step or gain_step or trim_step:
             self.coef_pending = True
+
+    def calibration_write(self, results):
+        """The four lanes' results and one swap request, held while a swap is pending."""
+        self.calibration_queue.append(results)
+        self._calibration_drain()
+
+    def _calibration_drain(self):
+        if self.coef_pending or not self.calibration_queue:
+            return
+        results = self.calibration_queue.pop(0)
+        for lane, result in enumerate(results):
+            self.shadow["offset"][lane] = result["offset"]
+            self.shadow["gain"][lane] = result["gain"]
+            self.shadow["trim"][lane] = result["trim"]
+        self.coef_pending = True
 
     def request_coef_swap(self):
         self.coef_pending = True
@@ -105,6 +129,7 @@ class CoefficientBank:
             self.table_half ^= 1
             self.table_pending = False
             flipped = True
+        self._calibration_drain()
         return committed, flipped
 
     @property
@@ -243,15 +268,20 @@ def estimator_block(stream, lane, block_log2):
 
 
 def estimator_steps(means, mags, corrs, dead, step_offset, step_gain, step_trim):
-    """Per-lane (offset, gain, trim) steps at a block end."""
-    mag_avg = sum(mags) / LANES
-    corr_avg = sum(corrs) / LANES
+    """Per-lane (offset, gain, trim) steps at a block end.
+
+    Lane 0 is the reference: its gain and trim never step, and lanes 1 to 3 step against their
+    difference to lane 0. Every offset steps toward a zero mean.
+    """
     steps = []
     for lane in range(LANES):
         offset = step_offset if means[lane] > dead else -step_offset if means[lane] < -dead else 0
-        gain_error = mags[lane] - mag_avg
-        gain = -step_gain if gain_error > dead else step_gain if gain_error < -dead else 0
-        corr_error = corrs[lane] - corr_avg
-        trim = -step_trim if corr_error > dead else step_trim if corr_error < -dead else 0
+        gain = 0
+        trim = 0
+        if lane != 0:
+            gain_error = mags[lane] - mags[0]
+            gain = -step_gain if gain_error > dead else step_gain if gain_error < -dead else 0
+            corr_error = corrs[lane] - corrs[0]
+            trim = -step_trim if corr_error > dead else step_trim if corr_error < -dead else 0
         steps.append((offset, gain, trim))
     return steps

@@ -54,5 +54,37 @@ on a track. Rows also keep 4 um from the macros' side edges (1.08 before).
 The wider lane columns (15% of the core) and the 14 um record channel had
 already cut the failing nets from 17 to 6.
 
-T2 is the run with every fix in; its figures are in runs/runs.csv and the
-record of the routed run.
+T2 (RTL of ed4054d, every fix above)
+------------------------------------
+
+Placement gave +53.7 ps, the clock tree +46.3 ps with 3,869 ``func`` hold
+buffers (the stitched chains add a QN-to-SI hold path at every flop) and
+1,850 ``shift`` hold buffers, and global route -1.7 ps with no overflow. No
+net was left without access. The detailed router then fell from 25,308
+violations to 640 by its 16th iteration and stayed between 500 and 1,500
+through its 50th, mostly rectangle-only and width violations on M4 and M5,
+and was stopped.
+
+The clock trunk rule was the cause. The kit's width tables allow 0.024 or
+0.12 um on M4 and M5 and 0.032 or 0.16 um on M6 and M7, so a wire of twice
+the minimum width is illegal wherever it is drawn, and the 441 trunk nets
+carried it. Trunks now take 0.12 um on M4 and M5 and 0.16 um on M6 and M7,
+with double spacing, and the short stubs on M2 and M3 keep the minimum.
+
+T3 (T2's placement, new trunk rule)
+-----------------------------------
+
+======================  ==========================================
+iteration               violations
+======================  ==========================================
+0, 1, 2                 22,894, 3,760, 2,715
+3 to 6                  270, 120, 60, 37
+7 to 22                 34 down to 3
+23                      0
+======================  ==========================================
+
+Detailed routing finished clean in 48 minutes at 6 threads (peak 15.4 GB).
+Global route before it gave +15.6 ps setup and -0.6 ps hold. Extracted at
+SS and FF from the routed database, setup was +35.5 ps and hold -0.5 ps at 16
+endpoints, which the ECO stage closes with hold buffers and an incremental
+route.

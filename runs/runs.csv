@@ -5,3 +5,13 @@ run,stage,solver_cells,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,utilization_p
 3b,place,3,13.5,0.0,18.0,0.0985,0,13317,38,0,12.8,2026-12-22,ce6b0be + uncommitted,placement_3
 4,place,3,13.5,0.0,18.0,0.0985,0,13317,38,0,9.5,2026-12-22,763942e + uncommitted,placement_3
 5,place,3,13.5,0.0,18.0,0.0985,0,13317,38,0,10.6,2026-12-22,0b30962 + uncommitted,placement_3
+T1,place,3,19.8,0.0,18.3,,,13325,38,0,,2026-12-22,e1342f5 RTL + 27c31af flow,route_1
+T1,cts,3,17.0,0.0,9.2,,,13791,39,0,,2026-12-22,e1342f5 RTL + 27c31af flow,route_1
+T1,groute,3,-7.0,-0.011,8.0,0,,13907,40,0,,2026-12-22,e1342f5 RTL + 27c31af flow,route_1
+T1,route,3,,,,0,stopped: 6 nets without access (DRT-0255),13907,40,0,,2026-12-22,e1342f5 RTL + 27c31af flow,route_1
+T2,place,3,53.7,0.0,18.1,,,13094,37,0,,2026-12-22,dda6402,route_1
+T2,cts,3,46.3,0.0,7.9,,,13762,39,0,,2026-12-22,dda6402,route_1
+T2,groute,3,-1.7,-0.013,5.2,0,,13896,40,0,,2026-12-22,dda6402,route_1
+T2,route,3,,,,0,about 500 after 50 iterations (stopped),13896,40,0,,2026-12-22,dda6402,route_1
+T3,groute,3,15.6,0.0,-0.6,0,,13896,40,0,,2026-12-22,d93b8cb,route_1
+T3,route,3,35.5,0.0,-0.5,0,0,13896,40,0,48,2026-12-23,d93b8cb,route_1

@@ -35,12 +35,12 @@ reason = "scan chains are stitched by placement after synthesis"
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane_rx[*].u_lane_rx.wr_gray"]
+from = ["g_lane_rx[*].u_lane_rx.wr_gray*"]
 reason = "Gray write pointer of each lane FIFO, two stages into core"
 
 [[crossing]]
 scheme = "qualified"
-from = ["g_lane_rx[*].u_lane_rx.words"]
+from = ["g_lane_rx[*].u_lane_rx.words*"]
 reason = "FIFO entries are read only once the synchronized write pointer covers them"
 
 [[crossing]]
@@ -50,23 +50,23 @@ reason = "each lane's synchronized reset into core, two stages, so that core see
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_port.cfg_req_q"]
-reason = "register port request level into core"
+from = ["u_cfg_port.cfg_take_*DFFHQN*_D"]
+reason = "register port request level into core; synthesis names the request flop after the net it drives (cfg_take)"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_port.cfg_addr_q", "u_cfg_port.cfg_wdata_q", "u_cfg_port.cfg_write_q"]
-reason = "address, write flag and write data are held while the request is up"
+from = ["u_cfg_port.cfg_addr_q*", "u_cfg_port.cfg_wdata_q*", "u_cfg_port.write_*DFFHQN*_D"]
+reason = "address, write flag and write data are held while the request is up; the write flag flop is named after its net (write)"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_port.core_ack_q"]
+from = ["u_cfg_port.core_ack_q*"]
 reason = "register port acknowledge level back into cfg"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_port.core_rdata_q", "u_cfg_port.core_err_q"]
-reason = "read data and error are held while the acknowledge is up"
+from = ["u_cfg_port.core_rdata_q*", "u_cfg_port.acc_err_*DFFHQN*_D"]
+reason = "read data and error are held while the acknowledge is up; the error flop is named after its net (acc_err)"
 
 [[crossing]]
 scheme = "reset"

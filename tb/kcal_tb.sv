@@ -120,6 +120,7 @@ module kcal_tb;
   real    core_period = 0.941176;
   real    lane_period = 1.882352;      // twice the core period
   int     fail_count = 0;
+  int     fail_limit = 20;
   real    last_access_end = -1.0;
   longint core_cycle = 0;
   longint cfg_cycle = 0;
@@ -128,10 +129,13 @@ module kcal_tb;
   real    lane_delay [4];            // lead of each lane's word 0 after the epoch start
   real    lane_drift [4];            // relative period error, may change during a run
   real    epoch_time = 0.0;
+  longint epoch_guard = 0;             // until then words of the old epoch can still leave, with no history
+  bit     old_epoch_stretch = 1'b0;
   int     epoch = 0;
   bit     lanes_run = 1'b0;
   int     lane_epoch [4];
   longint lane_next_word [4];        // next word index to be presented
+  bit     lane_stop [4];             // the lane clock gives no edges, its words are lost
   int     frame_log2 = 4;
   int     stim_mode = STIM_RANDOM;
   int     stim_low = -2048;
@@ -221,6 +225,13 @@ module kcal_tb;
   bit     check_alternation = 1'b0;
   bit     decode_resync = 1'b0;
 
+  // REFERENCE LANE STATE
+  bit     lane0_hold = 1'b0;         // background updates are on, lane 0 gain and trim must stay
+  int     lane0_gain_ref = 16384;     // last value seen, so each move fails once
+  int     lane0_trim_ref = 0;
+  int     lane0_gain_start = 16384;   // value when background updates were turned on
+  int     lane0_trim_start = 0;
+
   // LATENCY STATE
   bit     latency_enable = 1'b0;
   int     latency_min = 1000;
@@ -234,7 +245,7 @@ module kcal_tb;
   task automatic fail(input string message);
     fail_count++;
     $display("[%0t] BENCH FAIL %s: %s", $time, test_name, message);
-    if (fail_count >= 20) begin
+    if (fail_count >= fail_limit) begin
       $display("BENCH FAIL: stopping after %0d failed checks", fail_count);
       $finish;
     end
@@ -416,6 +427,15 @@ module kcal_tb;
         end
         for (int j = 0; j < 4; j++) data[12 * j +: 12] = stimulus_sample(n, word, j);
         slot = int'(word % HIST);
+        // a stopped clock keeps its schedule, so the lane comes back at its old phase
+        if (lane_stop[n]) begin
+          hist_word[n][slot] = -1;
+          lane_next_word[n] = word + 1;
+          if (t_edge > $realtime) #(t_edge - $realtime);
+          word++;
+          t_edge = t_edge + lane_period * (1.0 + lane_drift[n]);
+          continue;
+        end
         hist_data[n][slot] = data;
         hist_word[n][slot] = word;
         hist_time[n][slot] = $realtime;
@@ -538,6 +558,7 @@ module kcal_tb;
     set_request[0] = -1;
     set_deadline[0] = -1;
     active_half = 0;
+    lane0_hold = 1'b0;
     ctrl_inl = 1'b0;
     for (int h = 0; h < 2; h++)
       for (int s = 0; s < 8; s++)
@@ -580,6 +601,8 @@ module kcal_tb;
   // The three fields go out in a random order, so a write that leaks into another field shows.
   task automatic write_shadow(input int lane, input int offset, input int gain, input int trim);
     int first;
+    // the shadow set is locked while a coefficient swap is pending
+    wait_status_clear(32'h8, 50, "shadow write");
     first = int'($urandom_range(2));
     for (int i = 0; i < 3; i++) begin
       case ((first + i) % 3)
@@ -603,20 +626,22 @@ module kcal_tb;
     end
   endtask
 
+  // The set is pushed before the command is sent, because the commit can reach the output and its frame be
+  // judged before w_ack has fallen.
   task automatic coef_swap();
     longint request;
     request = core_cycle;
-    command(CMD_COEF_SWAP);
     push_set(active_half, ctrl_inl, request);
+    command(CMD_COEF_SWAP);
   endtask
 
   task automatic table_swap();
     longint request;
     request = core_cycle;
-    command(CMD_TABLE_SWAP);
     active_half ^= 1;
     push_set(active_half, ctrl_inl, request);
     decode_table_request = request;
+    command(CMD_TABLE_SWAP);
   endtask
 
   // CTRL changes that are not frame synchronous get a window with no data check.
@@ -624,7 +649,10 @@ module kcal_tb;
     bit change;
     change = (inl != ctrl_inl);
     if (change) skip_until = 64'h7FFFFFFFFFFFFFFF;
+    if (!bg && lane0_hold) lane0_hold_end();
+    if (bg && !lane0_hold) lane0_hold_begin();
     reg_write(A_CTRL, 32'(bg) | (32'(inl) << 1) | (32'(auto_realign) << 2) | (32'(flog) << 4) | (32'(blog) << 8));
+    if (bg) lane0_hold = 1'b1;
     if (change) begin
       ctrl_inl = inl;
       push_set(active_half, inl, -1);
@@ -632,6 +660,31 @@ module kcal_tb;
       skip_until = core_cycle + 64;
     end
   endtask
+
+  // Lane 0 is the reference of the gain and trim steps, so background updates never move them.
+  task automatic lane0_hold_begin();
+    logic [31:0] data;
+    wait_status_clear(32'h8, 50, "before background updates");
+    reg_read(A_ACTIVE + 16'h1, data);
+    lane0_gain_ref = int'(data[15:0]);
+    reg_read(A_ACTIVE + 16'h2, data);
+    lane0_trim_ref = sext10(data[9:0]);
+    lane0_gain_start = lane0_gain_ref;
+    lane0_trim_start = lane0_trim_ref;
+  endtask
+
+  task automatic lane0_hold_end();
+    reg_expect(A_ACTIVE + 16'h1, 32'(lane0_gain_start), 32'hFFFFFFFF, "lane 0 ACTIVE_GAIN after background updates");
+    reg_expect(A_ACTIVE + 16'h2, 32'(lane0_trim_start & 10'h3FF), 32'hFFFFFFFF, "lane 0 ACTIVE_TRIM after background updates");
+    lane0_hold = 1'b0;
+  endtask
+
+  always @(posedge core_clk) begin : lane0_trim_monitor
+    if (lane0_hold && core_rst_n === 1'b1 && sext10(lane_trim[0]) != lane0_trim_ref) begin
+      fail($sformatf("s_lane0_trim moved from %0d to %0d with background updates on", lane0_trim_ref, sext10(lane_trim[0])));
+      lane0_trim_ref = sext10(lane_trim[0]);
+    end
+  end
 
   task automatic write_table_entry(input int slot, input int segment, input logic [31:0] word);
     int shadow;
@@ -968,6 +1021,10 @@ module kcal_tb;
         end
       end
     end
+    if (lane0_hold && decode_known && !decode_free && !decode_resync && gains[0] != lane0_gain_ref) begin
+      fail($sformatf("lane 0 gain moved from %0d to %0d with background updates on (output word %0d)", lane0_gain_ref, gains[0], first_index));
+      lane0_gain_ref = gains[0];
+    end
     for (int l = 0; l < 4; l++) begin
       if (decode_known && (offsets[l] != decode_offset[l] || gains[l] != decode_gain[l])) decode_commits++;
       decode_offset[l] = offsets[l];
@@ -1022,13 +1079,22 @@ module kcal_tb;
       flush_start = core_cycle - 9;
     end else begin
       if (n_valid === 1'b1 && n_frame !== 1'b0 && n_frame !== 1'b1) fail("n_frame unknown with n_valid high");
-      if (n_valid === 1'b1) begin
+      // a stretch of valid words that started on a frame of the old epoch is not judged
+      if (n_valid === 1'b1 && old_epoch_stretch) begin
+        synced = 1'b0;
+        stash_count = 0;
+        frame_fill = 0;
+      end else if (n_valid === 1'b1) begin
         valid_words++;
         if (!prev_valid && n_frame !== 1'b1) fail("first valid word after n_valid was low has no n_frame");
         if (^n_data === 1'bx) fail("n_data unknown with n_valid high");
         if (n_frame === 1'b1) begin
           word = frame_for_launch(last_core_edge);
-          if (word < 0) begin
+          if (word < 0 && mode == MODE_OFF && core_cycle < epoch_guard) begin
+            // the lanes restarted their word count, and the bench keeps no history of the old epoch
+            old_epoch_stretch = 1'b1;
+            synced = 1'b0;
+          end else if (word < 0) begin
             fail("n_frame with no frame presented by all lanes before it");
           end else begin
             if (synced) begin
@@ -1061,7 +1127,7 @@ module kcal_tb;
             frame_fill++;
           end
           out_index++;
-        end else begin
+        end else if (!old_epoch_stretch) begin
           if (stash_count < FRAME_MAX) begin
             stash[stash_count] = n_data;
             stash_cycle[stash_count] = core_cycle - 1;
@@ -1080,6 +1146,7 @@ module kcal_tb;
           else if (stash_count > 0) fail($sformatf("%0d valid words without any n_frame", stash_count));
         end
         if (n_valid !== 1'b0 && core_rst_n === 1'b1 && core_cycle > 40) fail("n_valid unknown");
+        old_epoch_stretch = 1'b0;
         synced = 1'b0;
         stash_count = 0;
         frame_fill = 0;
@@ -1133,6 +1200,7 @@ module kcal_tb;
     end
     epoch_time = $realtime;
     epoch++;
+    epoch_guard = core_cycle + 64;
     lanes_run = 1'b1;
   endtask
 
@@ -1621,6 +1689,73 @@ module kcal_tb;
     end
     wait_valid(1000, "after the core resets during reads");
     wait_frames(2);
+    lane_reset_seen_by_core();
+  endtask
+
+  // LANE RESET AS CORE SEES IT
+
+  // Core must follow the lane's own reset, not the port, so a 2 ns pulse or a reset that meets a
+  // stopped lane clock may never let a stale or unaligned word out with n_valid high. The output
+  // monitor checks every word against the lane history, where the words of a stopped clock are marked
+  // as never presented.
+  task automatic lane_reset_seen_by_core();
+    logic [31:0] data;
+    int drops;
+    random_shadow(800, 14000, 19000, 200);
+    coef_swap();
+    wait_frames(4);
+    reg_write(A_EVENTS, 32'h3FF);
+
+    // a 2 ns pulse in mid-traffic, at four phases of the lane clock
+    for (int k = 0; k < 4; k++) begin
+      drops = valid_drops;
+      @(posedge lane_clk[2]);
+      #(0.1 + 0.45 * real'(k));
+      $display("[%0t] resets: 2 ns pulse on s_lane2_rst_n (%0d)", $time, k);
+      lane_rst_n[2] = 1'b0;
+      #(2.0);
+      lane_rst_n[2] = 1'b1;
+      wait_core(40);
+      wait_valid(4000, $sformatf("2 ns lane 2 reset %0d", k));
+      if (valid_drops == drops) fail($sformatf("2 ns lane 2 reset %0d: n_valid never dropped", k));
+      wait_frames(3);
+      check_fill($sformatf("2 ns lane 2 reset %0d", k));
+      reg_read(A_EVENTS, data);
+      if (data[2] !== 1'b1) fail($sformatf("2 ns lane 2 reset %0d: EVENTS 0x%08h has no lane 2 reset", k, data));
+      reg_write(A_EVENTS, 32'h3FF);
+    end
+
+    // reset asserted and released while the lane clock is stopped, the clock restarted 6 to 105 core cycles
+    // after the release, so the restart meets the flush, the search and the hold of the other lanes
+    for (int k = 0; k < 12; k++) begin
+      drops = valid_drops;
+      @(posedge lane_clk[2]);
+      #(0.3);
+      $display("[%0t] resets: lane 2 clock stopped, reset, released and restarted (%0d)", $time, k);
+      lane_stop[2] = 1'b1;
+      wait_core(20 + 7 * (k % 4));
+      lane_rst_n[2] = 1'b0;
+      wait_core(12);
+      reg_read(A_STATUS, data);
+      if (data[10] !== 1'b1 || data[0] !== 1'b0) fail($sformatf("lane 2 reset with its clock stopped: STATUS 0x%08h", data));
+      lane_rst_n[2] = 1'b1;
+      wait_core(6 + 9 * k);
+      // the lane cannot leave its reset without clock edges, and core must still see it there
+      if (k % 4 == 3) begin
+        reg_read(A_STATUS, data);
+        if (data[10] !== 1'b1) fail($sformatf("lane 2 reset released with its clock stopped: STATUS 0x%08h shows the lane out of reset", data));
+      end
+      lane_stop[2] = 1'b0;
+      wait_core(12);
+      wait_valid(4000, $sformatf("lane 2 clock restarted after its reset (%0d)", k));
+      if (valid_drops == drops) fail($sformatf("lane 2 clock stopped (%0d): n_valid never dropped", k));
+      wait_frames(3);
+      check_fill($sformatf("lane 2 clock restarted (%0d)", k));
+      reg_read(A_EVENTS, data);
+      if (data[2] !== 1'b1) fail($sformatf("lane 2 reset with its clock stopped (%0d): EVENTS 0x%08h has no lane 2 reset", k, data));
+      reg_write(A_EVENTS, 32'h3FF);
+      reg_expect(A_STATUS, 32'h1, 32'h00000F01, "STATUS after the stopped lane 2 came back");
+    end
   endtask
 
   // Both probes start on an even or odd w_clk edge as asked, so the core clock has the same phase.
@@ -1963,6 +2098,111 @@ module kcal_tb;
     if (decode_half_flips != 2) fail($sformatf("table half flipped %0d times in the output for two table swaps after inl_enable", decode_half_flips));
     if (decode_commits < 20) fail($sformatf("only %0d background commits during the run", decode_commits));
     $display("swaps: %0d background commits, %0d table half flips", decode_commits, decode_half_flips);
+    swap_locks();
+  endtask
+
+  // Requests that meet a pending swap, checked sample by sample. Frames of 256 words leave about 500 core
+  // cycles between boundaries, so the accesses below certainly fall between a request and its boundary.
+  task automatic swap_locks();
+    logic [31:0] data;
+    logic [31:0] held_word;
+    logic err;
+    longint start;
+    int duration;
+    int lane;
+    int request_offset [4];
+    int request_gain [4];
+    int request_trim [4];
+
+    // background updates off, long frames, a small stimulus on table segments 62 to 65
+    write_ctrl(1'b0, 1'b1, 1'b0, 4, 6);
+    wait_frames(4);
+    mode = MODE_OFF;
+    for (int l = 0; l < 4; l++) stim_bias[l] = 0;
+    stim_low = -60;
+    stim_high = 60;
+    frame_log2 = 8;
+    write_ctrl(1'b0, 1'b1, 1'b0, 8, 6);
+    restart_lanes();
+    wait_core(40);
+    command(CMD_REALIGN);
+    wait_core(20);
+    wait_valid(6000, "realign with 256-word frames");
+    load_table(60, 67, 2000);
+    table_swap();
+    wait_status_clear(32'h10, 50, "table swap before the lock checks");
+    load_table(60, 67, 2000);
+    random_shadow(400, 15000, 17500, 100);
+    coef_swap();
+    wait_status_clear(32'h8, 50, "coefficient swap before the lock checks");
+    wait_frames(1);
+    set_current = set_count - 1;
+    skip_until = core_cycle + 8;
+    mode = MODE_EXACT;
+    wait_frames(2);
+
+    // a table write right after a table swap is held past the flip and lands in the new shadow half
+    wait_lane0_word(16);
+    table_swap();
+    reg_read(A_STATUS, data);
+    if (data[4] !== 1'b1) fail($sformatf("STATUS 0x%08h right after a table swap shows no swap pending", data));
+    held_word = random_table_word(6000);
+    start = core_cycle;
+    write_table_entry(0, 64, held_word);
+    duration = int'(core_cycle - start);
+    if (duration < 150) fail($sformatf("table write issued before the flip completed after %0d core cycles, so it was not held", duration));
+    reg_read(A_STATUS, data);
+    if (data[4] !== 1'b0 || data[5] !== 1'(active_half)) fail($sformatf("STATUS 0x%08h after the held table write, expected the swap done and half %0d", data, active_half));
+    for (int s = 1; s < 8; s++) write_table_entry(s, 64, random_table_word(6000));
+    wait_frames(2);
+    if (set_current != set_count - 1) fail("the table swap with a held write never reached the output");
+
+    // the held writes go live with the next swap
+    table_swap();
+    wait_status_clear(32'h10, 50, "table swap to the held writes");
+    wait_frames(2);
+    if (set_current != set_count - 1) fail("the table swap to the held writes never reached the output");
+    $display("swaps: table write held for %0d core cycles by a pending table swap", duration);
+
+    // shadow writes while a coefficient swap is pending fail and change nothing
+    for (int round = 0; round < 2; round++) begin
+      lane = 1 + 2 * round;
+      for (int l = 0; l < 4; l++) begin
+        request_offset[l] = shadow_offset[l];
+        request_gain[l] = shadow_gain[l];
+        request_trim[l] = shadow_trim[l];
+      end
+      wait_lane0_word(16);
+      coef_swap();
+      reg_read(A_STATUS, data);
+      if (data[3] !== 1'b1) fail($sformatf("STATUS 0x%08h right after a coefficient swap shows no swap pending", data));
+      reg_access(1'b1, A_SHADOW + 16'(4 * lane), 32'((request_offset[lane] + 1111) & 16'hFFFF), data, err);
+      if (err !== 1'b1) fail($sformatf("SHADOW_OFFSET %0d written while a coefficient swap was pending: w_err %b, expected 1", lane, err));
+      reg_access(1'b1, A_SHADOW + 16'(4 * lane + 1), 32'(request_gain[lane] + 777), data, err);
+      if (err !== 1'b1) fail($sformatf("SHADOW_GAIN %0d written while a coefficient swap was pending: w_err %b, expected 1", lane, err));
+      if (round == 1) begin
+        reg_access(1'b1, A_SHADOW + 16'(4 * lane + 2), 32'((request_trim[lane] + 55) & 10'h3FF), data, err);
+        if (err !== 1'b1) fail($sformatf("SHADOW_TRIM %0d written while a coefficient swap was pending: w_err %b, expected 1", lane, err));
+      end
+      reg_read(A_STATUS, data);
+      if (data[3] !== 1'b1) fail($sformatf("STATUS 0x%08h: the swap was no longer pending after the refused writes, so the check proves nothing", data));
+      reg_expect(A_SHADOW + 16'(4 * lane), 32'(request_offset[lane] & 16'hFFFF), 32'hFFFFFFFF, "SHADOW_OFFSET after a refused write");
+      reg_expect(A_SHADOW + 16'(4 * lane + 1), 32'(request_gain[lane]), 32'hFFFFFFFF, "SHADOW_GAIN after a refused write");
+      reg_expect(A_SHADOW + 16'(4 * lane + 2), 32'(request_trim[lane] & 10'h3FF), 32'hFFFFFFFF, "SHADOW_TRIM after a refused write");
+      wait_status_clear(32'h8, 50, "coefficient swap with refused writes");
+      check_active_matches_shadow($sformatf("swap with refused shadow writes (round %0d)", round));
+
+      // once STATUS[3] has fallen the same write goes through
+      reg_access(1'b1, A_SHADOW + 16'(4 * lane), 32'((request_offset[lane] + 1111) & 16'hFFFF), data, err);
+      if (err !== 1'b0) fail($sformatf("SHADOW_OFFSET %0d written after STATUS[3] fell: w_err %b", lane, err));
+      shadow_offset[lane] = sext16(16'(request_offset[lane] + 1111));
+      reg_expect(A_SHADOW + 16'(4 * lane), 32'(shadow_offset[lane] & 16'hFFFF), 32'hFFFFFFFF, "SHADOW_OFFSET after STATUS[3] fell");
+      coef_swap();
+      wait_status_clear(32'h8, 50, "coefficient swap after the lock");
+      wait_frames(2);
+      check_active_matches_shadow($sformatf("swap after the lock (round %0d)", round));
+    end
+    if (set_current != set_count - 1) fail("the last coefficient swap never reached the output");
   endtask
 
   // TONE ENABLE TIMES
@@ -2076,7 +2316,6 @@ module kcal_tb;
     real mean_x [4];
     real mag_x [4];
     int error [4];
-    int sum;
     int magnitude;
     int dead_step;
     int dead_still;
@@ -2119,15 +2358,19 @@ module kcal_tb;
         if (f == field) value[l] = (f == 1) ? int'(data[15:0]) : sext16(data[15:0]);
       end
     end
-    sum = value[0] + value[1] + value[2] + value[3];
-    for (int l = 0; l < 4; l++) error[l] = (field == 0) ? value[l] : 4 * value[l] - sum;
+    // gain and trim are judged against lane 0, the reference, which never steps them
+    for (int l = 0; l < 4; l++) error[l] = (field == 0) ? value[l] : value[l] - value[0];
+    if (field != 0 && lane == 0) begin
+      reference_case(field, direction, block_log2, block_cycles, error);
+      return;
+    end
     magnitude = (error[lane] < 0) ? -error[lane] : error[lane];
-    dead_still = (field == 0) ? magnitude : (magnitude + 3) / 4;
+    dead_still = magnitude;
     dead_step = dead_still - 1;
     for (int l = 0; l < 4; l++) begin
       int other;
       other = (error[l] < 0) ? -error[l] : error[l];
-      if (l != lane && other > ((field == 0) ? dead_step : 4 * dead_step) - 2) begin
+      if (l != lane && (field == 0 || l != 0) && other > dead_step - 2) begin
         fail($sformatf("threshold case lane %0d %s: lane %0d error %0d too close to lane %0d error %0d", lane, name, l, error[l], lane, error[lane]));
         return;
       end
@@ -2174,6 +2417,68 @@ module kcal_tb;
     $display("threshold: lane %0d %s error %0d, dead band %0d still, %0d moved by %0d", lane, name, error[lane], dead_still, dead_step, after - earlier);
   endtask
 
+  // Lane 0 detuned in gain or trim. Lane 0 never steps them, and lanes 1 to 3 all see an error against it:
+  // with the dead band at their largest error nothing moves, and one below their smallest all three step.
+  task automatic reference_case(input int field, input int direction, input int block_log2, input int block_cycles,
+                                input int error [4]);
+    int largest;
+    int smallest;
+    int magnitude;
+    int start_value [4];
+    int moved;
+    int expected;
+    string name;
+    name = (field == 1) ? "gain" : "trim";
+    largest = 0;
+    smallest = 1 << 30;
+    for (int l = 1; l < 4; l++) begin
+      magnitude = (error[l] < 0) ? -error[l] : error[l];
+      if (magnitude > largest) largest = magnitude;
+      if (magnitude < smallest) smallest = magnitude;
+    end
+    if (smallest < 8) begin
+      fail($sformatf("reference case %s: lanes 1 to 3 errors %0d %0d %0d against lane 0 are too small", name, error[1], error[2], error[3]));
+      return;
+    end
+
+    // dead band at the largest error: nothing moves
+    reg_write(A_BG_DEAD, 32'(largest));
+    write_ctrl(1'b1, 1'b0, 1'b0, 4, block_log2);
+    wait_core(2 * block_cycles);
+    write_ctrl(1'b0, 1'b0, 1'b0, 4, block_log2);
+    wait_frames(2);
+    for (int l = 0; l < 4; l++) begin
+      start_value[l] = (field == 1) ? decode_gain[l] : trim_seen[l];
+      expected = (l == 0) ? ((field == 1) ? settled_gain[0] + direction * 2000 : settled_trim[0] + direction * 60)
+                          : ((field == 1) ? settled_gain[l] : settled_trim[l]);
+      if (start_value[l] != expected)
+        fail($sformatf("reference case %s: lane %0d moved to %0d at the dead band %0d, errors %0d %0d %0d", name, l, start_value[l], largest, error[1], error[2], error[3]));
+    end
+
+    // one below the smallest: lanes 1 to 3 step against their error, lane 0 stays
+    reg_write(A_BG_DEAD, 32'(smallest - 1));
+    write_ctrl(1'b1, 1'b0, 1'b0, 4, block_log2);
+    wait_core(block_cycles + block_cycles / 2);
+    write_ctrl(1'b0, 1'b0, 1'b0, 4, block_log2);
+    wait_frames(2);
+    for (int l = 0; l < 4; l++) begin
+      moved = ((field == 1) ? decode_gain[l] : trim_seen[l]) - start_value[l];
+      expected = (l == 0) ? 0 : (field == 1) ? ((error[l] > 0) ? -250 : 250) : ((error[l] > 0) ? -8 : 8);
+      if (!(moved == expected || moved == 2 * expected))
+        fail($sformatf("reference case %s: lane %0d moved by %0d with its error %0d against lane 0 above the dead band %0d, expected %0d",
+                       name, l, moved, error[l], smallest - 1, expected));
+      if (decode_offset[l] != settled_offset[l] || (field == 1 ? trim_seen[l] != settled_trim[l] : decode_gain[l] != settled_gain[l]))
+        fail($sformatf("reference case %s: lane %0d moved in another field", name, l));
+    end
+    $display("threshold: lane 0 %s detuned by %0d, errors against it %0d %0d %0d, dead band %0d still, %0d moves lanes 1 to 3",
+             name, direction * ((field == 1) ? 2000 : 60), error[1], error[2], error[3], largest, smallest - 1);
+
+    // lanes 1 to 3 back to their settled values for the next case
+    decode_free = 1'b1;
+    for (int l = 1; l < 4; l++) write_shadow(l, settled_offset[l], settled_gain[l], settled_trim[l]);
+    coef_swap();
+  endtask
+
   task automatic test_background();
     int block_log2;
     int dead;
@@ -2188,8 +2493,8 @@ module kcal_tb;
     real mean_x [4];
     real mag_x [4];
     int trims [4];
-    real mag_avg;
-    real corr_avg;
+    real mag_reference;
+    real corr_reference;
     real level;
     real target;
     int commits;
@@ -2248,17 +2553,19 @@ module kcal_tb;
     // the reference estimator on the same stimulus must see every lane inside the dead band
     for (int l = 0; l < 4; l++) trims[l] = trim_seen[l];
     model_estimator(block_log2, decode_offset, decode_gain, trims, means, mags, corrs, mean_x, mag_x);
-    mag_avg = real'(mags[0] + mags[1] + mags[2] + mags[3]) / 4.0;
-    corr_avg = real'(corrs[0] + corrs[1] + corrs[2] + corrs[3]) / 4.0;
-    level = 0.0;
-    for (int l = 0; l < 4; l++) level += real'(decode_gain[l]) * mag_x[l] / 4.0;
+    // lane 0 is the reference for gain and trim, so the others settle on its level and its correlation
+    mag_reference = real'(mags[0]);
+    corr_reference = real'(corrs[0]);
+    level = real'(decode_gain[0]) * mag_x[0];
+    if (decode_gain[0] != 16384 || trim_seen[0] != 0)
+      fail($sformatf("lane 0 settled at gain %0d and trim %0d, the reference never steps from 16384 and 0", decode_gain[0], trim_seen[0]));
     for (int l = 0; l < 4; l++) begin
       $display("lane %0d: model mean %0d mag %0d corr %0d", l, means[l], mags[l], corrs[l]);
       if (means[l] > dead + 1 || means[l] < -dead - 1) fail($sformatf("lane %0d offset outside the dead band (model mean %0d)", l, means[l]));
-      if (real'(mags[l]) - mag_avg > real'(dead + 1) || real'(mags[l]) - mag_avg < -real'(dead + 1))
-        fail($sformatf("lane %0d gain outside the dead band (model mag %0d, average %0.2f)", l, mags[l], mag_avg));
-      if (real'(corrs[l]) - corr_avg > real'(dead + 1) || real'(corrs[l]) - corr_avg < -real'(dead + 1))
-        fail($sformatf("lane %0d trim outside the dead band (model corr %0d, average %0.2f)", l, corrs[l], corr_avg));
+      if (real'(mags[l]) - mag_reference > real'(dead + 1) || real'(mags[l]) - mag_reference < -real'(dead + 1))
+        fail($sformatf("lane %0d gain outside the dead band (model mag %0d, lane 0 %0.2f)", l, mags[l], mag_reference));
+      if (real'(corrs[l]) - corr_reference > real'(dead + 1) || real'(corrs[l]) - corr_reference < -real'(dead + 1))
+        fail($sformatf("lane %0d trim outside the dead band (model corr %0d, lane 0 %0.2f)", l, corrs[l], corr_reference));
       target = 16.0 * mean_x[l] - 8.0 * 16384.0 / real'(decode_gain[l]);
       if (real'(decode_offset[l]) - target > real'(step_offset) || real'(decode_offset[l]) - target < -real'(step_offset))
         fail($sformatf("lane %0d offset %0d more than one step from its target %0.1f", l, decode_offset[l], target));
@@ -2303,6 +2610,7 @@ module kcal_tb;
     write_ctrl(1'b0, 1'b0, 1'b0, 4, block_log2);
     reg_read(A_EST, data);
     means[0] = sext16(data[15:0]);
+    wait_status_clear(32'h8, 50, "before the host shadow write");
     reg_write(A_SHADOW, 32'((decode_offset[0] + 1000) & 16'hFFFF));
     inject_offset[0] = inject_offset[0] + 20.0;
     wait_core(4 * block_cycles);
@@ -2561,6 +2869,7 @@ module kcal_tb;
       fail($sformatf("s_tone_en high for %0d core cycles, settle time %0d plus a 256-cycle capture", count, calibration_vec[2][15:0]));
     reg_read(A_SOLVE_CYCLES, cycles);
     $display("FIGURE solve_cycles %0d", cycles);
+    first_solve_cycles = longint'(cycles);
     reg_read(A_SOLVER_CELLS, data);
     $display("FIGURE solver_cells %0d", data[7:0]);
     if (data !== 32'(EXPECTED_SOLVER_CELLS)) fail($sformatf("SOLVER_CELLS reads %0d, the default build has %0d", data, EXPECTED_SOLVER_CELLS));
@@ -2607,8 +2916,204 @@ module kcal_tb;
     skip_until = core_cycle + 8;
     mode = MODE_EXACT;
     wait_frames(12);
+    second_calibration(case_number);
     command(CMD_CAL_START);
     reg_expect(A_STATUS, 32'h2, 32'h6, "STATUS after a second cal_start");
+  endtask
+
+  // SECOND CALIBRATION
+
+  // Trims are the active trims, so with a shadow set that differs from the active one any commit shows on
+  // the trim pins. None may happen before the capture has ended.
+  bit         commit_watch = 1'b0;
+  longint     first_solve_cycles = 0;
+  logic [9:0] watch_trim [4];
+  always @(posedge core_clk) begin : commit_monitor
+    if (commit_watch) begin
+      for (int l = 0; l < 4; l++) begin
+        if (lane_trim[l] !== watch_trim[l]) begin
+          fail($sformatf("s_lane%0d_trim moved from %0d to %0d before the capture ended", l, sext10(watch_trim[l]), sext10(lane_trim[l])));
+          watch_trim[l] = lane_trim[l];
+        end
+      end
+    end
+  end
+
+  // A host swap kept pending through the solve, by holding lane 0 in reset so that no boundary passes, must
+  // hold the calibration write back: cal_done stays low and the shadow set keeps the host values. Once the
+  // lane is released the host set commits first, which the trim pins show, and the results follow.
+  task automatic hold_calibration_write(input string what);
+    logic [31:0] data;
+    longint solve_end;
+    int host_offset [4];
+    int host_gain [4];
+    int host_trim [4];
+    bit host_seen;
+    bit other_seen;
+    int count;
+    for (int l = 0; l < 4; l++) begin
+      host_offset[l] = shadow_offset[l] - 150 * (l + 1);
+      host_gain[l] = shadow_gain[l] + 90;
+      host_trim[l] = shadow_trim[l] - 7;
+      write_shadow(l, host_offset[l], host_gain[l], host_trim[l]);
+    end
+    lane_rst_n[0] = 1'b0;
+    wait_core(20);
+    coef_swap();
+    // the first calibration of the run gives the solve time
+    solve_end = core_cycle + first_solve_cycles + 4000;
+    while (core_cycle < solve_end) begin
+      wait_core(4000);
+      reg_read(A_STATUS, data);
+      if (data[2] !== 1'b0 || data[3] !== 1'b1) begin
+        fail($sformatf("%s: STATUS 0x%08h while a host swap is held pending, expected cal_done 0 and STATUS[3] 1", what, data));
+        break;
+      end
+    end
+    for (int l = 0; l < 4; l++) begin
+      reg_expect(A_SHADOW + 16'(4 * l), 32'(host_offset[l] & 16'hFFFF), 32'hFFFFFFFF, $sformatf("%s: SHADOW_OFFSET with the results held", what));
+      reg_expect(A_SHADOW + 16'(4 * l + 1), 32'(host_gain[l]), 32'hFFFFFFFF, $sformatf("%s: SHADOW_GAIN with the results held", what));
+      reg_expect(A_SHADOW + 16'(4 * l + 2), 32'(host_trim[l] & 10'h3FF), 32'hFFFFFFFF, $sformatf("%s: SHADOW_TRIM with the results held", what));
+    end
+    $display("calibration: results held behind a pending swap until %0d core cycles past the solve time", core_cycle - (solve_end - 4000));
+
+    lane_rst_n[0] = 1'b1;
+    host_seen = 1'b0;
+    other_seen = 1'b0;
+    count = 0;
+    while (!host_seen && !other_seen && count < 4000) begin
+      @(posedge core_clk);
+      count++;
+      host_seen = 1'b1;
+      for (int l = 0; l < 4; l++) if (sext10(lane_trim[l]) != sat10(host_trim[l])) host_seen = 1'b0;
+      for (int l = 0; l < 4; l++) if (!host_seen && lane_trim[l] !== watch_trim[l]) other_seen = 1'b1;
+    end
+    if (!host_seen) fail($sformatf("%s: the trim pins never showed the host set that was pending ahead of the results", what));
+  endtask
+
+  // Case 1 takes a lane 2 reset and case 2 a realign when about 200 of the 512 samples per lane are captured,
+  // and both tones repeat on every frame, so the restarted capture must give the clean results again. Case 3
+  // runs the tone of calibration_4.hex, whose lane phases straddle half a turn at the first captured sample.
+  task automatic second_calibration(input int case_number);
+    logic [31:0] data;
+    longint capture_start;
+    longint disturbance;
+    int count;
+    int value;
+    int expected;
+    int trim_scale;
+    string what;
+    what = (case_number == 1) ? "lane 2 reset in the capture" : (case_number == 2) ? "realign written in the capture" : "phases across half a turn";
+    if (case_number == 3) begin
+      $readmemh("tests/cases/calibration_4.hex", calibration_vec);
+      if (calibration_vec[0] === 64'hx || calibration_vec[0] == 0) begin
+        fail("tests/cases/calibration_4.hex is missing or empty");
+        return;
+      end
+      tone_guard = longint'(calibration_vec[2][15:0]) - 40;
+      reg_write(A_PHASE_INC, calibration_vec[0][31:0]);
+      reg_write(A_TRIM_SCALE, calibration_vec[1][31:0]);
+      reg_write(A_SETTLE, calibration_vec[2][31:0]);
+    end
+    trim_scale = sext16(calibration_vec[1][15:0]);
+    for (int l = 0; l < 4; l++) write_shadow(l, shadow_offset[l] + 300, shadow_gain[l] - 200, shadow_trim[l] + 40 * (l + 1));
+    for (int l = 0; l < 4; l++) watch_trim[l] = lane_trim[l];
+    mode = MODE_OFF;
+    commit_watch = 1'b1;
+    command(CMD_CAL_START);
+    count = 0;
+    while (tone_en !== 1'b1) begin
+      @(posedge core_clk);
+      count++;
+      if (count > 200) begin
+        fail($sformatf("%s: s_tone_en did not rise", what));
+        commit_watch = 1'b0;
+        return;
+      end
+    end
+
+    // the capture starts on the first frame after the settle time
+    wait_core(int'(calibration_vec[2][15:0]) + 9);
+    count = 0;
+    while (!(n_valid === 1'b1 && n_frame === 1'b1)) begin
+      @(posedge core_clk);
+      count++;
+      if (count > 4000) begin
+        fail($sformatf("%s: no frame after the settle time", what));
+        commit_watch = 1'b0;
+        return;
+      end
+    end
+    capture_start = core_cycle - 9;
+    if (case_number == 1) begin
+      wait_core(92);
+      disturbance = core_cycle;
+      lane_rst_n[2] = 1'b0;
+      wait_core(12);
+      lane_rst_n[2] = 1'b1;
+    end else if (case_number == 2) begin
+      // the write takes effect about 40 core cycles after it is issued, near sample 200 of the capture
+      wait_core(40);
+      disturbance = core_cycle;
+      command(CMD_REALIGN);
+    end else begin
+      disturbance = capture_start;
+    end
+
+    count = 0;
+    while (tone_en === 1'b1) begin
+      @(posedge core_clk);
+      count++;
+      if (count > 20000) begin
+        fail($sformatf("%s: s_tone_en still high 20000 core cycles after the capture started", what));
+        break;
+      end
+    end
+    commit_watch = 1'b0;
+    $display("calibration: %s at capture cycle %0d, s_tone_en fell %0d core cycles after it", what, disturbance - capture_start, core_cycle - disturbance);
+    if (case_number == 3) hold_calibration_write(what);
+    if (case_number != 3 && core_cycle - disturbance < 256)
+      fail($sformatf("%s: s_tone_en fell %0d core cycles after the gap, too early for a whole restarted capture", what, core_cycle - disturbance));
+
+    count = 0;
+    reg_read(A_STATUS, data);
+    while (data[2] !== 1'b1) begin
+      wait_core(2000);
+      count++;
+      if (count > 200) begin
+        fail($sformatf("%s: calibration did not finish", what));
+        return;
+      end
+      reg_read(A_STATUS, data);
+    end
+    for (int l = 0; l < 4; l++) begin
+      int result [4];
+      for (int f = 0; f < 4; f++) begin
+        reg_read(A_CAL + 16'(4 * l + f), data);
+        result[f] = (f == 0 || f == 2) ? sext16(data[15:0]) : int'(data[15:0]);
+      end
+      expected = sext16(calibration_vec[8 + l][15:0]);
+      if (result[0] - expected > 4 || result[0] - expected < -4) fail($sformatf("%s: lane %0d CAL_OFFSET %0d, model %0d (tolerance 4)", what, l, result[0], expected));
+      expected = int'(calibration_vec[12 + l][15:0]);
+      if (result[1] - expected > 32 || result[1] - expected < -32) fail($sformatf("%s: lane %0d CAL_GAIN %0d, model %0d (tolerance 32)", what, l, result[1], expected));
+      expected = sext16(calibration_vec[16 + l][15:0]);
+      if (result[2] - expected > 24 || result[2] - expected < -24) fail($sformatf("%s: lane %0d CAL_PHASE %0d, model %0d (tolerance 24)", what, l, result[2], expected));
+      expected = int'(calibration_vec[20 + l][15:0]);
+      if (result[3] - expected > 2 || result[3] - expected < -2) fail($sformatf("%s: lane %0d CAL_AMPLITUDE %0d, model %0d (tolerance 2)", what, l, result[3], expected));
+      $display("%s, lane %0d: offset %0d/%0d gain %0d/%0d phase %0d/%0d amplitude %0d/%0d (result/model)", what, l,
+               result[0], sext16(calibration_vec[8 + l][15:0]), result[1], calibration_vec[12 + l][15:0],
+               result[2], sext16(calibration_vec[16 + l][15:0]), result[3], calibration_vec[20 + l][15:0]);
+      shadow_offset[l] = result[0];
+      shadow_gain[l] = result[1];
+      shadow_trim[l] = sat10(asr(longint'(result[2]) * longint'(trim_scale), 12));
+    end
+    wait_status_clear(32'h8, 50, "second calibration swap");
+    check_active_matches_shadow(what);
+    push_set(active_half, 1'b0, -1);
+    set_current = set_count - 1;
+    skip_until = core_cycle + 8;
+    mode = MODE_EXACT;
+    wait_frames(4);
   endtask
 
   // MAIN
@@ -2621,6 +3126,7 @@ module kcal_tb;
       lane_drift[l] = 0.0;
       lane_epoch[l] = 0;
       lane_next_word[l] = 0;
+      lane_stop[l] = 1'b0;
       stim_bias[l] = 0;
       tone_seen[l] = 1'b0;
       inject_offset[l] = 0.0;
@@ -2637,6 +3143,7 @@ module kcal_tb;
         hist_edge[l][i] = 0;
       end
     if ($value$plusargs("period_ns=%f", period)) core_period = period;
+    if ($value$plusargs("fail_limit=%d", fail_limit)) $display("stopping after %0d failed checks", fail_limit);
     lane_period = 2.0 * core_period;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
@@ -2666,7 +3173,10 @@ module kcal_tb;
     real limit;
     limit = 300000.0;
     if ($test$plusargs("watchdog_short")) limit = 20000.0;
-    #(limit);
+    // a calibration run solves twice
+    #(1.0);
+    if (test_name == "calibration" && !$test$plusargs("watchdog_short")) limit = 450000.0;
+    #(limit - 1.0);
     fail($sformatf("watchdog: run still going after %0.0f ns", limit));
     finish_bench();
   end

@@ -5,52 +5,63 @@ sub-ADC lanes (531.25 MHz each, four 12-bit samples per lane word) through elast
 1.0625 GHz core clock, corrects offset, gain and a 128-segment interpolated INL on eight samples per cycle, and
 calibrates the banks with a CORDIC Givens QR solver at startup and with four background estimators afterwards. It is
 one flat ASAP7 level with four capture records (`fakeram7_128x64`) and eight INL tables (`fakeregfile_128x64`).
+The level is flat, so the timing that signoff reports is the flat timing of the block.
 
-![Placed kcal, units coloured](runs/place.png)
+![Routed kcal](runs/route.png)
 
-The picture is the placed design of placement run 5 (record: runs/placement_3.rst). Table macros sit in the
-north half of the lane columns, the record macros east of the lanes, the register port on the west edge.
+The picture is the routed design of run T3 (runs/route_1.rst), routing layers M2 to M7 only, drawn from its GDS by
+scripts/layout_picture.py. The table macros stand in the north half of the lane columns, the record macros east
+of the lanes, the register port on the west edge.
 
 ## Targets and measured results
 
-The block is **not signed off**. Figures are from commit `0b30962` (RTL and constraints unchanged since; the
-placement script differs only in comments and one procedure, and gave the same figures in run 5).
-Placement figures are with ideal clocks and no extracted parasitics. Timing through the SRAM macros rests on their
-typical-only views with a 10% derate, so those paths are estimates.
+The block is **not signed off**. Figures are from the routed run T3 (flow of commit `d93b8cb`, RTL frozen at `ed4054d`) and the full
+`signoff run` on it (runs/signoff_1.rst), unless a row names another run.
+Timing through the SRAM macros rests on their typical-only views with a 10% derate, so those paths are estimates.
 
 | target (requirements) | bar | measured | run |
 |---|---|---|---|
-| core clock 1.0625 GHz at SS, 5% OCV, 3% uncertainty, scan flops and clock gates in | placed WNS no worse than -47 ps (5% of the period) | WNS +13.5 ps, TNS 0, hold +18.0 ps | placement 3b, 4, 5 and a clean clone of `0b30962` |
+| core clock 1.0625 GHz, lanes 531.25 MHz, cfg 125 MHz at SS and FF with 5% OCV and extracted parasitics | no negative slack in `func` and `shift` | setup met in both modes at every corner; hold misses of 0.4 to 8.7 ps at 1 to 3 scan-path endpoints per mode and corner | signoff slack |
 | throughput | 8 samples per core cycle | 8 | bench `workload` |
-| solver (solve cycles x solver cells) | at most 540,000 | 173,852 x 3 = 521,556 | bench `calibration` |
-| latency, lane pin to output pin | at most 25 core cycles, equal on every lane, within one cycle across power-ups | 21 from a lane's own pins, 17 or 18 from the frame's arrival over ten power-ups | bench `latency` |
-| size | about 50,000 instances (an estimate) | 60,482 logic cells at `SOLVER_CELLS` = 3 (70,394 at 9) | runs/synth_cells.rst |
-| utilization | 52% of the final outline | 38% placed on a 240.2 x 150.1 um die; the outline is fixed at RTL freeze | placement 5 |
-| SLVT share | at most 28% of cells | 0% at placement | placement 5 |
-| M7 | a third of M7 left to the top in three bands | bands obstructed for router and grid, no power shape in them | `make check-floorplan` |
-| static IR drop | 2% per rail | not run yet | |
-| clock trees | 80 ps skew, 350 ps (within 25 ps) insertion at SS, core and each lane | first trial: core 43.6 ps skew, 350.9 ps nominal mean; lanes at most 7.5 ps, 352 to 356 ps | runs/cts_1.rst, not yet in the flow's make run |
-| crossings | 700 ps and spread under 150 ps at both corners, crossing table clean | bounded by `set_max_delay -ignore_clock_latency 700` in the SDC; table script not written yet | |
-| sign-off | SIGNOFF PASS in `func` and `shift` | lock, design, bench, coverage (98.7% lines, 98.0% branches) and mutants (26 of 30, 19 of 20) pass; early sign-off passes in both modes; the full run has not been made | CI, runs/bench.rst |
+| solver (solve cycles x solver cells) | at most 540,000 | 173,848 x 3 = 521,544 | bench `calibration` |
+| latency, lane pin to output pin | at most 25 core cycles, equal on every lane, within one cycle across power-ups | 21 from a lane's own pins in RTL; 22 of 24 netlist runs pass, the latency run on both netlists among them | bench `latency`, signoff gatesim |
+| size | about 50,000 instances (an estimate) | 60,284 logic cells in synthesis at `SOLVER_CELLS` = 3; 70,923 standard cells routed, without fill and taps | runs/synth_cells.rst, own layout check |
+| utilization | 52% of the final outline | 39.7% of the 237.5 x 147.4 um core; the outline that gives 52% is derived in runs/rtl_freeze.rst | own layout check |
+| SLVT share | at most 28% of cells | 0% | own layout check |
+| M7 | a third of M7 left to the top in three bands | no shape in the bands, no signal above M7 | own layout check |
+| static IR drop | 2% per rail | 5.57% VDD, 8.63% VSS (estimate: typical-only macro power) | signoff ir |
+| clock trees | 80 ps skew, 350 ps (within 25 ps) insertion from the pin at SS, core and each lane | core 49.0 ps, 340.2 ps; lanes 6.2 to 10.3 ps, 350.2 to 355.5 ps; 4 SRAM clock pins 3 to 17 ps after their registers | own clock-tree report |
+| crossings | 700 ps and spread under 150 ps at both corners, table clean | clean at SS and FF: 400 paths in the six planned clock pairs, arrival at most 434.3 ps (SS) and 208.6 ps (FF), spread at most 73.6 ps | own crossing table, signoff crossings |
+| scan | 16 chains, shift through every chain | 16 chains (408 x 4, 86, 733 to 734 x 11), all pass on the final netlist | `make scan-sim` |
+| reset | no control output unknown after reset (four-state) | none unknown | `make check-reset-xcheck` |
+| routing, DRC, LVS | clean | router: 0 violations; KLayout deck: 19,916 rule hits in 5 rules, 14 M2 pieces lost in the stream | signoff drc, lvs |
+| sign-off | SIGNOFF PASS in `func` and `shift` | @VERDICT@ | signoff |
 
 ## Status
 
+**RTL freeze**: the RTL is frozen at commit `ed4054d` and has not changed since (runs/rtl_freeze.rst). Later RTL
+changes go through an ECO.
+
 Closed in this state:
-- specification, interface, integration notes and design review table (doc/)
+- specification, interface, integration notes and design review table (doc/), including the five cases of the
+  second review
 - Murphi models of the register-port handshake and of lane alignment (`make model`, outside CI)
 - Python reference model and test vectors (model/, tests/cases/)
-- full-size RTL of every unit, the self-checking bench with twelve runs, all passing
-- constraints for `func` and `shift`, the team's own flow through placement, closed at SS within the 5% bar
+- full-size RTL of every unit and the self-checking bench with twelve runs
+- constraints for `func` and `shift`; the team's own flow from synthesis through scan stitching, clock trees,
+  routing, ECO and hand-off views, driven by `make`
+- own checks for what signoff does not measure, each seen to fail on a bad input (`make checks-cases`,
+  `make scan-sim-case`, `make check-floorplan-case`)
 
-Open:
-- two bench checks have not been seen to fail on a broken design (runs/bench.rst)
-- routing, GDS, the full sign-off run, IR drop, the crossing table and the tree report are the next stage of work.
-  Draft clock-tree and routing stages exist (`make cts groute route`, not in CI): a first trial met the tree targets
-  (core skew 43.6 ps, mean insertion 368 ps late at SS, lanes within 8 ps) and global route had no overflow, but
-  detailed route stops at the SRAM pin channels and `scan_en` misses its bound once the tree exists
-  (runs/cts_1.rst)
-- the placed layout leaves the east fifth of the core nearly empty and the record macros short of the east edge,
-  so the floorplan still has to be tightened before the outline is fixed
+Open (signoff/pending has a row for each, with its figure and cause):
+- hold: 0.4 to 8.7 ps at a few scan-path endpoints; the ECO stage has no working repair round yet
+- static IR drop 5.6% and 8.6% at the table macros, against 2%
+- DRC on the streamed GDS (five rules of the kit's deck) and 14 M2 pieces lost by the DEF-to-GDS stream
+- the realignment check inside the capture (bench `calibration` case 2) fails on the synthesized RTL and the
+  netlists, so mutants could not be drawn in this run; the RTL simulation passes
+- the `rtl` check cannot pair 1,360 netlist registers that synthesis named after their nets
+- four SRAM clock pins arrive up to 17 ps after their registers
+- the outline is not yet changed to the 52% figure
 
 ## Using it
 
@@ -61,25 +72,29 @@ Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PAS
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: lock, design, bench, coverage and mutants in signoff, the flow through placement, early sign-off in both modes, the floorplan and scan check |
-| `make place THREADS=8` | synthesis, floorplan, power grid and placement into build/flow/ |
-| `make ci-signoff` | `signoff run --only lock,design,bench,coverage,mutants` |
-| `make ci-early` | `signoff run --early` on the placed database |
-| `make check-floorplan` | the floorplan and scan check on the placed database |
+| `make THREADS=8` | the whole flow to the routed database, GDS, LEF, netlist, SPEF and one Liberty view a corner, in build/flow/ |
+| `make signoff` | the above, then the full `signoff run` in both modes, the own checks and the scan shift simulation |
+| `make place`, `cts`, `groute`, `route`, `eco`, `final`, `gds`, `views` | one stage and what it needs |
+| `make checks` | crossing table at SS and FF, clock-tree report, SLVT share, utilization, M7 bands, four-state reset run |
+| `make scan-sim` | scan shift simulation through all 16 chains on the final netlist |
+| `make checks-cases`, `scan-sim-case`, `check-floorplan-case` | each own check on its bad input, where it must fail |
+| `make ci-signoff`, `ci-early`, `check-floorplan` | the CI steps |
 | `make model` | both Murphi models |
 
-Each stage writes its database under build/flow/ and reruns only when the content of its inputs changes.
+Each stage writes its database under build/flow/ and reruns only when the content of its inputs changes. The SDC of
+each mode is in constraints/; the timing views are written from the functional SDC without its driving cells.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | rtl/ | the design, one module per file, top `kcal` |
-| tb/ | the bench and the behavioural models of the two macros |
+| tb/ | the bench, the four-state reset bench, the scan shift bench and the behavioural models of the two macros |
 | model/ | Python reference model, vector generator, Murphi models |
-| tests/cases/ | vectors written by model/gen_vectors.py, the floorplan check's bad inputs |
+| tests/cases/ | vectors written by model/gen_vectors.py, and the bad inputs of the own checks |
 | constraints/ | SDC by mode |
-| flow/ | synthesis, floorplan, power grid, placement, and draft clock-tree and routing scripts |
+| flow/ | synthesis, floorplan, power grid, placement with scan stitching, clock trees, shift hold, routing, ECO, hand-off |
 | scripts/ | own checks |
 | signoff/ | signoff configuration, the specification's limits, pending items |
-| runs/ | run table, run records, layout picture |
+| runs/ | run table, run records, layout pictures |
 | doc/ | specification, interface, integration notes, design review |
