@@ -15,3 +15,4 @@ T2,groute,3,-1.7,-0.013,5.2,0,,13896,40,0,,2026-12-22,dda6402,route_1
 T2,route,3,,,,0,about 500 after 50 iterations (stopped),13896,40,0,,2026-12-22,dda6402,route_1
 T3,groute,3,15.6,0.0,-0.6,0,,13896,40,0,,2026-12-22,d93b8cb,route_1
 T3,route,3,35.5,0.0,-0.5,0,0,13896,40,0,48,2026-12-23,d93b8cb,route_1
+T3,signoff,3,35.5,0.0,-8.7,0,see signoff_1,13897,39.7,0,23,2026-12-23,d3f5e9d,signoff_1

@@ -2,7 +2,7 @@ Full sign-off run 1
 ===================
 
 ``signoff run signoff/kcal.toml -j 10`` on the routed database of run T3
-(final.odb and final.gds from the flow of commit d93b8cb, RTL of ed4054d),
+(final.odb and final.gds from the flow as committed in d3f5e9d, RTL of ed4054d),
 the synthesized netlist, and the bench with the tests for the second review
 of the plan. Both modes, ``func`` and ``shift``, at SS, TT and FF. The level
 is flat, so this is the flat timing of the block. The whole run took about 20
@@ -33,7 +33,13 @@ exceptions
 slack          open      setup met everywhere; hold -0.6 ps (func SS), -0.4 ps
                          (func FF), -8.7 ps (shift SS), -2.8 ps (shift TT),
                          -1.4 ps (shift FF), 1 to 3 endpoints each, scan paths
-power          pass      estimate: typical-only macro power
+power          pass      134.4 mW on the workload (estimate: typical-only
+                         macro power)
+routing        open      Min_Area M2 24,259, M3 1,409, M4 342, M5 307;
+                         Corner_Spacing M2 583, M3 4,665, M4 444, M5 48, M6 3
+goals          pass      521,544 solver cell cycles, 8 samples, latency 21
+record         open      runs/signoff.csv written by a second run with
+                         ``--record``
 ir             open      5.57% VDD, 8.63% VSS at the slot 6 table
 gatesim        open      22 of 24 pass; calibration case 2 fails on both
                          netlists
@@ -53,6 +59,26 @@ synthesized names, ``signoff run --only crossings`` passed all 14 items on the
 same database. The own crossing table agrees: 400 paths in the six planned
 pairs, arrival at most 434.3 ps at SS and 208.6 ps at FF, spread at most 73.6
 ps.
+
+Second run
+----------
+
+The pending list was then brought in line with the first run and the whole
+run repeated with ``--record`` on the same database, which wrote
+runs/signoff.csv. It gave the same figures (setup +35.5 ps, hold -8.7 ps,
+134.4 mW) with these differences:
+
+* gatesim passed every run on both netlists, calibration case 2 included.
+* mutants were drawn: 25 of 30 in the general draw (bar 26) and the control
+  bar met. Survivors: three in the tone angle path as before, qr_array line
+  150, estimator line 208, and swap_ctrl line 83 (``coef_lock`` stuck at 0
+  in ``host_hit``), which shows that the lock test of run ``swaps`` does not
+  catch a host shadow write that lands during the lock. A CI run of the same
+  commit caught 24 of 30.
+* crossings passed with the entries on the synthesized names.
+
+Calibration case 2 therefore fails on some runs and not on others, on the
+same netlists. It stays a listed weakness until its cause is found.
 
 Causes and what follows
 -----------------------
@@ -77,6 +103,10 @@ Causes and what follows
   256 cycles after the command, on the synthesized RTL and both netlists it
   falls after 245. The difference between the two readings of the same RTL is
   not found yet. It stays a listed miss.
+* Routing rules: the detailed router ended with no violation, and signoff's
+  check of the same database finds minimum-area and corner-spacing hits on
+  M2 to M6. The deck's M2 and M3 corner spacing on the GDS agrees. The
+  router's settings for these ASAP7 rules come next.
 * ``rtl``: the flat synthesis names many flops after the nets they drive, so
   the check pairs only part of them. Keeping register names in synthesis is
   the fix.

@@ -15,17 +15,17 @@ of the lanes, the register port on the west edge.
 
 ## Targets and measured results
 
-The block is **not signed off**. Figures are from the routed run T3 (flow of commit `d93b8cb`, RTL frozen at `ed4054d`) and the full
+The block is **not signed off**. Figures are from the routed run T3 (flow as committed in `d3f5e9d`, RTL frozen at `ed4054d`) and the full
 `signoff run` on it (runs/signoff_1.rst), unless a row names another run.
 Timing through the SRAM macros rests on their typical-only views with a 10% derate, so those paths are estimates.
 
 | target (requirements) | bar | measured | run |
 |---|---|---|---|
-| core clock 1.0625 GHz, lanes 531.25 MHz, cfg 125 MHz at SS and FF with 5% OCV and extracted parasitics | no negative slack in `func` and `shift` | setup met in both modes at every corner; hold misses of 0.4 to 8.7 ps at 1 to 3 scan-path endpoints per mode and corner | signoff slack |
+| core clock 1.0625 GHz, lanes 531.25 MHz, cfg 125 MHz at SS and FF with 5% OCV and extracted parasitics | no negative slack in `func` and `shift` | setup met in both modes at every corner; hold misses of 0.4 to 8.7 ps at 1 to 3 scan-path endpoints per mode and corner | signoff slack, full runs 1 and 2 |
 | throughput | 8 samples per core cycle | 8 | bench `workload` |
 | solver (solve cycles x solver cells) | at most 540,000 | 173,848 x 3 = 521,544 | bench `calibration` |
-| latency, lane pin to output pin | at most 25 core cycles, equal on every lane, within one cycle across power-ups | 21 from a lane's own pins in RTL; 22 of 24 netlist runs pass, the latency run on both netlists among them | bench `latency`, signoff gatesim |
-| size | about 50,000 instances (an estimate) | 60,284 logic cells in synthesis at `SOLVER_CELLS` = 3; 70,923 standard cells routed, without fill and taps | runs/synth_cells.rst, own layout check |
+| latency, lane pin to output pin | at most 25 core cycles, equal on every lane, within one cycle across power-ups | 21 from a lane's own pins in RTL; every run passes on both netlists in full run 2 (in full run 1, calibration case 2 failed on both) | bench `latency`, signoff gatesim |
+| size | about 50,000 instances (an estimate) | 59,972 logic cells in synthesis at `SOLVER_CELLS` = 3 (signoff's count); 70,923 standard cells routed, without fill and taps | runs/synth_cells.rst, own layout check |
 | utilization | 52% of the final outline | 39.7% of the 237.5 x 147.4 um core; the outline that gives 52% is derived in runs/rtl_freeze.rst | own layout check |
 | SLVT share | at most 28% of cells | 0% | own layout check |
 | M7 | a third of M7 left to the top in three bands | no shape in the bands, no signal above M7 | own layout check |
@@ -34,8 +34,8 @@ Timing through the SRAM macros rests on their typical-only views with a 10% dera
 | crossings | 700 ps and spread under 150 ps at both corners, table clean | clean at SS and FF: 400 paths in the six planned clock pairs, arrival at most 434.3 ps (SS) and 208.6 ps (FF), spread at most 73.6 ps | own crossing table, signoff crossings |
 | scan | 16 chains, shift through every chain | 16 chains (408 x 4, 86, 733 to 734 x 11), all pass on the final netlist | `make scan-sim` |
 | reset | no control output unknown after reset (four-state) | none unknown | `make check-reset-xcheck` |
-| routing, DRC, LVS | clean | router: 0 violations; KLayout deck: 19,916 rule hits in 5 rules, 14 M2 pieces lost in the stream | signoff drc, lvs |
-| sign-off | SIGNOFF PASS in `func` and `shift` | @VERDICT@ | signoff |
+| routing, DRC, LVS | clean | detailed router: 0 violations; signoff's rule check of the database: 26,317 minimum-area and 5,743 corner-spacing hits on M2 to M6; kit deck on the GDS: 19,916 hits in 5 rules; 14 M2 pieces lost in the stream | signoff routing, drc, lvs |
+| sign-off | SIGNOFF PASS in `func` and `shift` | not signed off. Full run 2: 20 checks pass, 7 are open in signoff/pending (slack, ir, drc, lvs, routing, rtl, mutants), and gatesim passed every run but failed on a pending row with nothing under it, since removed |  signoff |
 
 ## Status
 
@@ -56,9 +56,13 @@ Closed in this state:
 Open (signoff/pending has a row for each, with its figure and cause):
 - hold: 0.4 to 8.7 ps at a few scan-path endpoints; the ECO stage has no working repair round yet
 - static IR drop 5.6% and 8.6% at the table macros, against 2%
-- DRC on the streamed GDS (five rules of the kit's deck) and 14 M2 pieces lost by the DEF-to-GDS stream
-- the realignment check inside the capture (bench `calibration` case 2) fails on the synthesized RTL and the
-  netlists, so mutants could not be drawn in this run; the RTL simulation passes
+- minimum-area and corner-spacing hits in signoff's rule check of the routed database, which the detailed router
+  does not report, DRC on the streamed GDS (five rules of the kit's deck) and 14 M2 pieces lost by the DEF-to-GDS
+  stream
+- mutants: 25 of 30 caught against a bar of 26 (one survivor shows that the bench's swap-lock test misses a host
+  shadow write during the lock)
+- the realignment check inside the capture (bench `calibration` case 2) failed on the synthesized RTL and both
+  netlists in full run 1 and passed in full run 2; the cause is not found
 - the `rtl` check cannot pair 1,360 netlist registers that synthesis named after their nets
 - four SRAM clock pins arrive up to 17 ps after their registers
 - the outline is not yet changed to the 52% figure
