@@ -83,3 +83,23 @@ Not run
 -------
 
 Gate-level simulation and the bench on the nine-cell build.
+
+Tests for the second review of the plan
+---------------------------------------
+
+Directed checks were added to existing runs, since signoff allows twelve:
+``background`` (lane 0 never steps its gain and trim, lanes 1 to 3 settle on
+lane 0), ``swaps`` (shadow writes during a pending swap return ``w_err`` and
+the committed set is the requested one; a table write after ``table_swap``
+does not reach the table that goes live), ``calibration`` cases 1 to 3 (a
+lane reset and a ``realign`` inside the capture, a result held behind a
+pending swap, lane phases straddling half a turn in tests/cases/
+calibration_4.hex), and ``resets`` (2 ns lane reset pulses, a reset while the
+lane clock is stopped). All twelve runs pass on the RTL of ed4054d in 27.6 s
+of simulation (full sign-off runs 1 and 2, runs/signoff_1.rst).
+
+Known weak: the ``realign`` inside the capture (calibration case 2) failed on
+the synthesized RTL and both netlists in full run 1 and passed in run 2; and
+the mutant ``coef_lock`` stuck at 0 in ``host_hit`` survives, so the lock test
+does not see a host shadow write that lands during the lock. The general
+mutant draw caught 25 of 30 (bar 26).
