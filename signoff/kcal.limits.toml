@@ -90,3 +90,13 @@ min = 8
 [[goal]]
 figure = "bench_latency_cycles"
 max = 25
+
+[[goal]]
+figure = "die_area_um2"
+max = 27700
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.58
+max = 1.62
