@@ -56,6 +56,12 @@ techmap -map +/techmap.v -map +/choices/kogge-stone.v
 synth -top $top -noabc -run fine:
 opt -purge
 
+# REGISTER NAMES
+# Each flop is named after the register bit that it drives, before mapping
+# inverts its output, so that the netlist's registers pair with the RTL's.
+splitnets
+yosys rename -wire t:*DFF*
+
 # MAPPING
 dfflibmap {*}$liberty_args {*}$dont_use_args
 opt

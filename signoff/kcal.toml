@@ -50,13 +50,13 @@ reason = "each lane's synchronized reset into core, two stages, so that core see
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_port.cfg_take_*DFFHQN*_D"]
-reason = "register port request level into core; synthesis names the request flop after the net it drives (cfg_take)"
+from = ["u_cfg_port.cfg_req_q*"]
+reason = "register port request level into core"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_port.cfg_addr_q*", "u_cfg_port.cfg_wdata_q*", "u_cfg_port.write_*DFFHQN*_D"]
-reason = "address, write flag and write data are held while the request is up; the write flag flop is named after its net (write)"
+from = ["u_cfg_port.cfg_addr_q*", "u_cfg_port.cfg_wdata_q*", "u_cfg_port.cfg_write_q*"]
+reason = "address, write flag and write data are held while the request is up"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -65,8 +65,8 @@ reason = "register port acknowledge level back into cfg"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg_port.core_rdata_q*", "u_cfg_port.acc_err_*DFFHQN*_D"]
-reason = "read data and error are held while the acknowledge is up; the error flop is named after its net (acc_err)"
+from = ["u_cfg_port.core_rdata_q*", "u_cfg_port.core_err_q*"]
+reason = "read data and error are held while the acknowledge is up"
 
 [[crossing]]
 scheme = "reset"
