@@ -631,34 +631,81 @@ channel of at least 5 um on its pin side for the buffers that remain.
 Floorplan
 ---------
 
-The die is 240.2 x 150.1 um (556 rows of 0.27 um, width 1.6 times the height on
+The die is 210.384 x 131.490 um (487 rows of 0.27 um, width 1.6 times the height on
 the 54 nm grid), with its long edges north and south. The core keeps five rows of
-margin for the pins on every side, which leaves 237.5 x 147.4 um. Data enters
-south and leaves north, so the block is laid out in columns, one per lane, with
-the register port west and the calibration east.
+margin for the pins on every side, which leaves 207.684 x 128.790 um. The outline
+was fixed at RTL freeze from the routed first pass (run T3): its 10,205 um2 of
+standard cells (logic, scan flops, tree, hold and repair buffers, ties and taps)
+and 3,692 um2 of macros fill 52.0% of this core. Data enters south and leaves
+north, so the block is laid out in columns, one per lane, with the register port
+west and the calibration east.
 
 ::
 
                        north: n_data above the lane columns, n_valid and n_frame at mid-edge
-   +------+-------------+-------------+-------------+-------------+-------------------------+
-   | cfg  | out regs    | out regs    | out regs    | out regs    | sequencer, estimators,  |
-   | port | [T0]   [T4] | [T1]   [T5] | [T2]   [T6] | [T3]   [T7] | solver array, fit unit  |
-   | reg- |  slot logic |  slot logic |  slot logic |  slot logic |                         |
-   | file |  deskew, FIFO read sides, swap select fan-out         | capture                 |
-   | swap | lane 0 rx   | lane 1 rx   | lane 2 rx   | lane 3 rx   | [R2]  [R3]              |
-   | ctrl | trim 0      | trim 1      | trim 2      | trim 3      | [R0]  [R1]              |
-   +------+-------------+-------------+-------------+-------------+-------------------------+
-    west    south: s_laneN pins under lane column N, core_clk, core_rst_n      east: scan and
-            and s_tone_en at mid-edge                                             test pins
+   +-----+----------------+----------------+----------------+----------------+---------------+
+   | cfg |[T4] out regs   |[T5] out regs   |[T6] out regs   |[T7] out regs   | sequencer,    |
+   | reg-|[T4] slot 4     |[T5] slot 5     |[T6] slot 6     |[T7] slot 7     | estimators,   |
+   | file|[T0] slot 0     |[T1] slot 1     |[T2] slot 2     |[T3] slot 3     | solver   [R3] |
+   | swap|[T0] deskew     |[T1]            |[T2]            |[T3]            | array    [R2] |
+   | ctrl| lane 0 rx      | lane 1 rx      | lane 2 rx      | lane 3 rx      | fit unit [R1] |
+   |     | trim 0         | trim 1         | trim 2         | trim 3         | capture  [R0] |
+   +-----+----------------+----------------+----------------+----------------+---------------+
+    west   south: s_laneN pins under lane column N, core_clk, core_rst_n        east: scan and
+           and s_tone_en at mid-edge                                           test pins, north
+                                                                               of the records
 
-The floorplan script derives the columns from the core width: 6% for the register
-port (14.2 um), 15% for each lane column (35.6 um, from x = 15.6 to 158.1 um), and
-the remaining 80.7 um for the calibration column. The lane columns were 12.5% wide
-at first. Each table brings about 200 signal pins on one edge, and the 10.8 um
-channel between a facing pair left 17 nets unroutable in the first routing trial
-(runs/cts_1.rst). Only the macros and pins are
-fixed. The placer arranges the logic, and the macro and pin positions pull each
-unit into its column.
+Columns
+~~~~~~~
+
+The three reserved M7 bands of the top (see Routing layers) repeat every third of
+the die width and cover a third of it. A table macro under a band can take its
+supply only sideways through M6, and in run T3 the three tables under the bands
+were the worst points of the drop map (up to 60 mV on VSS). The lane columns are
+therefore a sixth of the die wide (35.064 um), half the band period, and each
+lane's two tables stand one above the other at the column's west edge. With the
+first table at x = 13.35 um, every table lies 1.66 um clear of a band
+(x = 13.35, 48.41, 83.48 and 118.54 um, against bands from 23.38 to 46.75, 93.50
+to 116.88 and 163.63 to 187.01 um).
+
+.. list-table:: Columns (x in um)
+   :header-rows: 1
+
+   * - Column
+     - From
+     - To
+     - Holds
+   * - register port
+     - 1.35
+     - 12.27
+     - ``cfg_port``, ``regfile``, ``swap_ctrl`` (610 um2 of cells)
+   * - lane N, N = 0 to 3
+     - 12.27 + 35.064 N
+     - 47.33 + 35.064 N
+     - tables of slots N and N + 4, slot logic, ``lane_rx``, deskew share
+   * - calibration
+     - 152.53
+     - 209.03
+     - solver, fit unit, estimators, capture, the four records
+
+The table channels follow from the pin count. Each table brings about 200 signal
+pins on one 33.6 um edge. In run T1 two facing tables shared a 10.8 um channel
+(400 pins, 0.027 um a pin) and detailed routing left 17 nets unroutable at the pin
+edges. Run T3 routed clean with 16.5 um (0.041 um a pin), where the channel's
+vertical tracks (M3 at 36 nm and M5 at 48 nm, 48 a micron) were about half used by
+the pin nets. Here each table faces its own channel of 25.6 um up to the next
+column's table (0.128 um a pin), which holds the slot's own logic (about 350 um2 of
+cells, 19 um wide at 55% beside the table) and the lane's share of the vertical
+buses.
+
+The calibration column is sized from its cell area. The solver, fit unit,
+estimators and capture hold about 4,400 um2 of cells and the records 1,444 um2,
+which needs about 80 um at 55% over the core height. The column is 56.5 um wide,
+and the rest of its logic spreads into the south of the lane columns, which hold
+about 1,000 um2 of cells each in 4,500 um2 of area. In run T3 the records stood at
+the column's west side with their pins turned east, and the east fifth of the core
+stayed empty. The records now stand in one stack at the east edge, clear of the
+last band, with their pins turned west towards the solver.
 
 Macros
 ~~~~~~
@@ -669,38 +716,31 @@ Macros
    * - Instances
      - Master
      - Size (um)
-     - Place
+     - Place (lower left, um)
      - Orientation
    * - table of slot k, k = 0 to 3
      - ``fakeregfile_128x64``
      - 8.36 x 33.6
-     - 1.08 um inside the west side of lane column k
+     - x = 13.35 + 35.064 k, y = 44.736
      - MY (pins face east)
    * - table of slot k + 4
      - ``fakeregfile_128x64``
      - 8.36 x 33.6
-     - 1.08 um inside the east side of lane column k
+     - same x, y = 80.496
+     - MY (pins face east)
+   * - record of lane n, n = 0 to 3
+     - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - x = 191.234, y = 19.296 + 23.76 n
      - R0 (pins face west)
-   * - records 0 and 1
-     - ``fakeram7_128x64``
-     - 16.72 x 21.6
-     - south-west corner of the calibration column, y = 15.31 um
-     - MY (pins face east)
-   * - records 2 and 3
-     - ``fakeram7_128x64``
-     - 16.72 x 21.6
-     - above records 0 and 1, y = 50.93 um
-     - MY (pins face east)
 
 Both masters have every signal pin on one long edge (the west edge in R0, on M4) and
-obstruct M1 to M4. The tables stand upright with their tops 16 um below the core's
-north edge, which leaves room for the output register row. Their pins face the slot
-logic between them, so the two pin sides share one channel of 16.5 um in the middle
-of the column. The records form a 2 x 2 group with 14 um between columns and rows,
-starting 1.08 um inside the calibration column and 14 um above the core's south
-edge, with their pins turned east towards the solver. Rows stop 4.08 um short of a
-macro's side edges, to keep the pins' access free, and 1.08 um (four rows) short of
-its top and bottom. The macro power grid has a 1.08 um halo.
+obstruct M1 to M4. The upper table ends 16 um below the core's north edge, which
+leaves room for the output register row, and the two tables of a lane are 2.16 um
+apart, so that no row is left between them. The record stack is centred on the core
+height with 2.16 um between records. Rows stop 4.08 um short of a macro's side
+edges, to keep the pins' access free, and 1.08 um (four rows) short of its top and
+bottom. The macro power grid has a 1.08 um halo.
 
 The pins of both masters stand on M4 at a 0.144 um pitch, 0.06 um above a multiple
 of it, and the M4 tracks lie at 0.048 um from 0.012 um. Every macro origin is
@@ -718,8 +758,9 @@ Pins
   with ``n_valid`` and ``n_frame`` within 3 um of the middle of the north edge.
 * Every ``s_laneN_*`` pin (clock, reset, data, marker and trim) sits under lane
   column N. ``core_clk``, ``core_rst_n`` and ``s_tone_en`` sit within 3 um of the
-  middle of the south edge (x = 117 to 123 um), which lies under lane column 3.
-* ``w_*`` pins are on the west edge, scan and test pins on the east edge.
+  middle of the south edge (x = 102.2 to 108.2 um), which lies under lane column 2.
+* ``w_*`` pins are on the west edge. Scan and test pins are on the east edge north
+  of the record stack (y = 114.2 to 129.5 um), where their port buffers find rows.
 
 There are 497 signal pins: 130 north, 247 south, 86 west and 34 east.
 
@@ -729,8 +770,8 @@ Routing layers
 Signal routing uses M2 to M7, and M1 carries only cell pins and rails. Clock nets
 are routed on M4 to M7. The top reserves a third of M7 in three vertical bands,
 each a ninth of the die width, starting at 1/9, 4/9 and 7/9 of the width. On this
-die they run from x = 26.7 to 53.4, 106.8 to 133.4 and 186.8 to 213.5 um, over the
-full height. The floorplan script obstructs M7 in the bands for both routers. The
+die they run from x = 23.38 to 46.75, 93.50 to 116.88 and 163.63 to 187.01 um, over
+the full height. The floorplan script obstructs M7 in the bands for both routers. The
 output bus, the table reads and the Gray pointers cross the block vertically, so
 they use M5 where a band covers their column.
 
@@ -781,6 +822,56 @@ they use M5 where a band covers their column.
 Power grid
 ~~~~~~~~~~
 
+The grid is designed from a drop budget of 2% a rail (14 mV at the typical
+0.7 V). Sign-off feeds each net over its M9 pins and adds the specification's 4 mW
+per table and 3 mW per record to the macros' own Liberty power, so the workload of
+run T3 gave 9.85 mW to each table (14 mA), 6.0 mW to each record and 31.6 mW to
+all standard cells together, 134.4 mW in all. The macros draw three quarters of
+the current from 10% of the core, so the budget is set at a table.
+
+.. list-table:: Drop budget at a table (mV)
+   :header-rows: 1
+
+   * - Part
+     - Budget
+     - Estimate
+     - Basis
+   * - M9 and M8
+     - 2
+     - 1.2
+     - M8 straps of 1.6 um every 10.8 um a rail, M9 pins every 10.8 um, so a
+       table's share of an M8 strap travels at most 5.4 um
+   * - M7
+     - 3
+     - 1.8
+     - one 0.544 um strap a rail over every table, fed by M8 every 10.8 um
+   * - M6
+     - 3
+     - 1.7
+     - 0.416 um straps every 5.4 um, six a rail across a table, each carrying
+       about 2.3 mA at most 4 um to the M7 pair
+   * - M5 and vias down to the macro
+     - 2
+     - 1.1
+     - macro straps of 0.216 um every 1.44 um over 45 supply bars a rail
+   * - rails and cell straps
+     - 2
+     - 0.6
+     - M1 and M2 rails, M5 straps of 0.12 um every 5.4 um
+   * - margin
+     - 2
+     -
+     -
+
+In run T3 the grid had M8 and M9 at 21.6 um, M6 at 0.288 um and the macro straps
+at 0.12 um every 2.16 um, and three tables stood under the bands. The drop map of
+its sign-off run shows the cause: all eight tables and the four records are the
+hottest points, and the three tables under a band reached 39 mV on VDD and 60 mV on
+VSS, fed only sideways through M6 from the nearest M7 strap, 7 to 16 um away. VSS
+came out worse than VDD because its nearest M7 strap west of band 2 stood 1.1 um
+further from the tables, and its macro straps met the M6 straps at 42 points of the
+worst table against 47 for VDD.
+
 .. list-table:: Core grid
    :header-rows: 1
 
@@ -797,25 +888,27 @@ Power grid
      - 5.4
      - straps
    * - M6
-     - 0.288
+     - 0.416
      - 5.4
      - straps
    * - M7
      - 0.544
-     - 10.8
+     - 5.844
      - straps, outside the bands only
    * - M8, M9
      - 1.6
-     - 21.6
+     - 10.8
      - mesh, the M9 straps are the supply pins
 
 * Vias join M1 to M2, M2 to M5, and every pair from M5 to M9. The M7 straps carry
-  the M6 to M8 vias and are cut where the M7 obstruction of a band lies.
-* The macros bring their supply on M4. A macro grid of M5 straps (0.12 um wide,
-  2.16 um pitch) crosses each macro within its 1.08 um halo and joins the M6 straps
-  of the core grid.
-* Static IR drop stays under the block's share of the 2% per rail (see the
-  integration notes) with 3 mW per record macro and 4 mW per table macro.
+  the M6 to M8 vias and are cut where the M7 obstruction of a band lies. Their
+  pitch is a 36th of the die width, so that a pair stands over every table and
+  just outside the east edge of every band.
+* The macros bring their supply on M4 bars every 0.768 um. A macro grid of M5
+  straps (0.216 um wide, 1.44 um pitch) crosses each macro within its 1.08 um halo
+  and joins the M6 straps of the core grid.
+* M6 straps take 15% of the M6 tracks and M7 straps 19% of the M7 tracks outside
+  the bands.
 
 Clock trees
 ~~~~~~~~~~~

@@ -16,13 +16,12 @@ proc um {value} {
 }
 
 # OUTLINE
-# A 1.6:1 die with its long edges north and south. The first synthesis gave
-# 10,500 um2 of cells with scan flops and 3,700 um2 of macros, so a core of
-# about 237 x 147 um starts placement near 42% and leaves ten points for the
-# trees, hold buffers and repair before the 52% target. The height is a whole
-# number of rows, and the core keeps five rows of margin for the pins.
+# A 1.6:1 die with its long edges north and south, sized at RTL freeze from the
+# routed first pass: its 13,900 um2 of cells, taps and macros fill 52% of a
+# 207.7 x 128.8 um core. The height is a whole number of rows, the width a
+# whole number of 54 nm grid steps, and the core keeps five rows of margin.
 set row_height 0.27
-set die_height [expr {556 * $row_height}]
+set die_height [expr {487 * $row_height}]
 set die_width [expr {round(1.6 * $die_height / 0.054) * 0.054}]
 set margin [expr {5 * $row_height}]
 set core_x0 $margin
@@ -36,18 +35,13 @@ source $platform/openRoad/make_tracks.tcl
 
 # COLUMNS
 # West to east: register port, lanes 0 to 3, then calibration. A lane column
-# holds two upright table macros that face each other across the slot logic,
-# and the calibration column takes the rest for the solver, the estimators and
-# the records. Each table brings about 200 signal pins on one 33.6 um edge,
-# so the channel between a pair carries some 400 nets. At an eighth of the
-# core per lane the channel was 10.8 um wide and detailed routing left 17
-# nets unroutable at the pin edges. A lane column of 15% of the core width
-# widens the channel to about 16.5 um.
-set core_width [expr {$core_x1 - $core_x0}]
-set cfg_width [expr {0.06 * $core_width}]
-set lane_width [expr {0.15 * $core_width}]
-set lane_x0 [expr {$core_x0 + $cfg_width}]
-set east_x0 [expr {$lane_x0 + 4 * $lane_width}]
+# is a sixth of the die wide, half the period of the reserved M7 bands, so
+# that its two tables, stacked at the column's west edge, fall between the
+# bands in every column and take their supply straight down from M7. The
+# table pins face east into the slot logic, a 25.6 um wide channel per table.
+set lane_width [expr {$die_width / 6.0}]
+set edge_gap 1.08
+set lane_x0 [expr {13.35 - $edge_gap}]
 proc lane_column {lane} {
   set x0 [expr {$::lane_x0 + $lane * $::lane_width}]
   return [list $x0 [expr {$x0 + $::lane_width}]]
@@ -82,29 +76,26 @@ proc place_at {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# Table macros stand upright in their lane column, slot N on the west side
-# with its pins turned east (MY) and slot N+4 on the east side with its pins
-# west (R0), so both face the slot logic between them. The top edge leaves
-# room for the output register row under the north pins.
+# Each lane's tables stand upright at the west edge of its column, slot N
+# below slot N+4, both with their pins turned east (MY). The upper table ends
+# 16 um under the north edge to leave room for the output register row, and
+# the pair is 2.16 um apart, so that the tap halo leaves no row between them.
 set tables [macros_of fakeregfile_128x64]
 if {[llength $tables] != 8} {
   error "expected 8 table macros, found [llength $tables]"
 }
 set table_master [[lindex $tables 0] getMaster]
-set table_width [expr {[$table_master getWidth] / double($dbu)}]
 set table_height [expr {[$table_master getHeight] / double($dbu)}]
-set table_y [expr {$core_y1 - 16.0 - $table_height}]
-set edge_gap 1.08
+set upper_y [expr {$core_y1 - 16.0 - $table_height}]
+set lower_y [expr {$upper_y - 2.16 - $table_height}]
 for {set lane 0} {$lane < 4} {incr lane} {
   lassign [lane_column $lane] x0 x1
-  place_at [lindex $tables $lane] [expr {$x0 + $edge_gap}] $table_y MY
-  place_at [lindex $tables [expr {$lane + 4}]] [expr {$x1 - $edge_gap - $table_width}] $table_y R0
+  place_at [lindex $tables $lane] [expr {$x0 + $edge_gap}] $lower_y MY
+  place_at [lindex $tables [expr {$lane + 4}]] [expr {$x0 + $edge_gap}] $upper_y MY
 }
 
-# Record macros sit two by two at the west side of the calibration column,
-# pins turned east towards the solver, with a pin channel between the pairs.
-# A 6 um channel left seven nets unroutable at the pin edges of the western
-# pair.
+# Record macros stand in one stack at the east edge, east of the last band,
+# with their pins turned west towards the solver, centred on the core height.
 set records [macros_of fakeram7_128x64]
 if {[llength $records] != 4} {
   error "expected 4 record macros, found [llength $records]"
@@ -112,11 +103,13 @@ if {[llength $records] != 4} {
 set record_master [[lindex $records 0] getMaster]
 set record_width [expr {[$record_master getWidth] / double($dbu)}]
 set record_height [expr {[$record_master getHeight] / double($dbu)}]
-set channel 14.0
+set record_gap 2.16
+set stack_height [expr {4 * $record_height + 3 * $record_gap}]
+set record_x [expr {$core_x1 - $edge_gap - $record_width}]
+set record_y0 [expr {$core_y0 + ($core_y1 - $core_y0 - $stack_height) / 2.0}]
 for {set lane 0} {$lane < 4} {incr lane} {
-  set x [expr {$east_x0 + $edge_gap + ($lane % 2) * ($record_width + $channel)}]
-  set y [expr {$core_y0 + $channel + ($lane / 2) * ($record_height + $channel)}]
-  place_at [lindex $records $lane] $x $y MY
+  set y [expr {$record_y0 + $lane * ($record_height + $record_gap)}]
+  place_at [lindex $records $lane] $record_x $y R0
 }
 
 # ROWS AND TAPS
@@ -171,8 +164,11 @@ set_io_pin_constraint -pin_names {n_valid n_frame} \
   -region top:[edge_range [expr {$middle - 3.0}] [expr {$middle + 3.0}]]
 set_io_pin_constraint -pin_names {w_clk w_rst_n w_req w_write w_addr* w_wdata* w_ack w_err w_rdata*} \
   -region left:*
+# The record stack covers the middle of the east edge, so the test pins sit
+# north of it, where their port buffers find rows.
+set test_y0 [expr {$record_y0 + $stack_height + 2.0}]
 set_io_pin_constraint -pin_names {scan_en test_mode scan_in* scan_out*} \
-  -region right:*
+  -region right:[edge_range $test_y0 [expr {$die_height - 2.0}]]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192
 
 # SCAN FLOPS

@@ -303,7 +303,7 @@ def judge(lines):
         failures.append(f"utilization {utilization:.1f}% is over {UTILIZATION_MAX}%")
 
     # MACROS
-    tables = sorted([m for m in macros if m["master"] == "fakeregfile_128x64"], key=lambda m: m["box"][0])
+    tables = sorted([m for m in macros if m["master"] == "fakeregfile_128x64"], key=lambda m: (m["box"][0], m["box"][1]))
     records = [m for m in macros if m["master"] == "fakeram7_128x64"]
     print(f"macros: {len(tables)} table, {len(records)} record")
     if len(tables) != 8 or len(records) != 4:
@@ -324,11 +324,11 @@ def judge(lines):
             if overlaps(halo, cell_box):
                 failures.append(f"cell {cell_name} sits in the keep-out of {name}")
                 break
-    for index, table in enumerate(tables):
+    for table in tables:
         box = table["box"]
         if box[3] - box[1] <= box[2] - box[0]:
             failures.append(f"table macro {table['name']} does not stand upright ({table['orient']})")
-        wanted = "east" if index % 2 == 0 else "west"
+        wanted = "east"
         if table["pin_side"] != wanted:
             failures.append(f"table macro {table['name']} faces {table['pin_side']}, not {wanted} towards its slot logic")
         if table["pin_side"] == "east":
@@ -341,12 +341,11 @@ def judge(lines):
             if other is not table and overlaps(channel, other["box"]):
                 failures.append(f"pin channel of {table['name']} is blocked by {other['name']}")
     if records:
-        east_edge = min(t["box"][2] for t in tables) if tables else core[0]
         for record in records:
             if record["box"][0] < max(t["box"][2] for t in tables):
                 failures.append(f"record macro {record['name']} is not east of the lane columns")
-            if record["pin_side"] != "east":
-                failures.append(f"record macro {record['name']} faces {record['pin_side']}, not east towards the solver")
+            if record["pin_side"] != "west":
+                failures.append(f"record macro {record['name']} faces {record['pin_side']}, not west towards the solver")
 
     # PINS
     sides = {}
@@ -379,7 +378,7 @@ def judge(lines):
             if lane is None or len(tables) != 8:
                 continue
             x0 = tables[2 * lane]["box"][0] - MACRO_HALO - 0.5
-            x1 = tables[2 * lane + 1]["box"][2] + MACRO_HALO + 0.5
+            x1 = x0 + (die[2] - die[0]) / 6 + 1.0
             centre = (box[0] + box[2]) / 2
             if not x0 <= centre <= x1:
                 failures.append(f"pin {name} at x={centre:.2f} is outside lane {lane}'s column ({x0:.2f} to {x1:.2f})")
