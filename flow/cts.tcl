@@ -254,8 +254,38 @@ foreach name {core_clk lane0_clk lane1_clk lane2_clk lane3_clk} {
 # SRAM CLOCKS NO LATER THAN THE REGISTERS
 # A macro's own buffer beside a leaf buffer still came out 15 to 48 ps after
 # the register mean, which costs hold on every macro input. A macro clock pin
-# later than the register mean of its tree moves its buffer up to the net
-# that feeds the branch buffer, one level at a time, until it is early.
+# later than its target moves its buffer up to the net that feeds the branch
+# buffer, one level at a time, until it is early. The target is the earlier of
+# the tree's register mean and the mean of the registers that drive the
+# macro's inputs, less 10 ps, because routing moved four table clock pins of
+# run T3 3 to 17 ps past their drivers.
+set macro_margin 10.0
+proc driver_mean {inst} {
+  set inputs {}
+  foreach term [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $term direction] ne "input" || [string match *clk [get_property $term lib_pin_name]]} {
+      continue
+    }
+    if {[llength [get_nets -quiet -of_objects $term]]} {
+      lappend inputs $term
+    }
+  }
+  set arrivals {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    set cell [get_cells -quiet -of_objects $start]
+    if {$cell eq "" || [get_property $cell ref_name] in {fakeram7_128x64 fakeregfile_128x64}} {
+      continue
+    }
+    foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
+      lappend arrivals [get_property $clock_pin arrival_max_rise]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    return ""
+  }
+  return [mean $arrivals]
+}
+
 set register_mean [dict create]
 foreach name {core_clk lane0_clk lane1_clk lane2_clk lane3_clk} {
   dict set register_mean $name [mean [lindex [tree_arrivals $name] 0]]
@@ -264,10 +294,16 @@ dict for {macro entries} $macro_pins {
   lassign [lindex $entries 0] iterm original
   set clock [dict get $clock_of_port $original]
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set target [dict get $register_mean $clock]
+  set drivers [driver_mean [$iterm getInst]]
+  if {$drivers ne ""} {
+    set target [expr {min($target, $drivers)}]
+  }
+  set target [expr {$target - $macro_margin}]
   set moves 0
   while {$moves < 4} {
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival <= [dict get $register_mean $clock]} {
+    if {$arrival <= $target} {
       break
     }
     set buffer [[[$iterm getNet] getFirstOutput] getInst]
@@ -286,8 +322,8 @@ dict for {macro entries} $macro_pins {
     estimate_parasitics -placement
     incr moves
   }
-  puts [format "SRAM clock %s: %.1f ps against the register mean %.1f ps after %d moves" $macro \
-    [get_property $pin arrival_max_rise] [dict get $register_mean $clock] $moves]
+  puts [format "SRAM clock %s: %.1f ps against a target of %.1f ps after %d moves" $macro \
+    [get_property $pin arrival_max_rise] $target $moves]
 }
 detailed_placement
 
