@@ -1,32 +1,105 @@
 source flow/corners.tcl
-set reports_dir $out/reports/eco
+set mode $::env(ECO_MODE)
+set reports_dir $out/reports/eco_$mode
 file mkdir $reports_dir
 
-read_db $out/7_route.odb
+read_db $out/$::env(ECO_IN).odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+read_sdc $::env([string toupper SDC_$mode])
+read_spef -corner slow $out/$::env(ECO_IN).spef
+read_spef -corner fast $out/$::env(ECO_IN).spef
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG* DHLx* DLLx*}
+set block [ord::get_db_block]
 
 # ROUTED TIMING
-# The routed database is extracted as sign-off will extract it, and the
-# ECO acts only on what that timing shows.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/7_route.spef
-read_spef -corner slow $out/7_route.spef
-read_spef -corner fast $out/7_route.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 \
+  > $reports_dir/hold_before.txt
+set misses [sta::endpoint_violation_count min]
+puts "hold misses before the round: $misses"
 
-# REPAIR
-# A round of hold repair with an incremental global route and detailed route
-# in this session stopped without a message while the router built its guide
-# query (run T3). Until that is mended the stage only reports the routed
-# timing and passes the routed database on.
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 \
-  > $reports_dir/hold.txt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
-  > $reports_dir/setup.txt
+if {$misses > 0} {
+  # HOLD REPAIR
+  # The fill is taken out so that the new buffers find room, and each net
+  # whose pins change loses its wires, so that the router rebuilds it whole.
+  remove_fillers
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set pin_counts [dict create]
+  foreach net [$block getNets] {
+    dict set pin_counts [$net getName] [llength [$net getITerms]]
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 4 -verbose
 
-write_db $out/8_eco.odb
+  # Cells that were there before are locked while the new ones are legalized,
+  # so that only new and resized cells move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  # A new buffer that abuts an old cell took the access point of its SI pin in
+  # a trial on run T3 (DRT-1231), so new cells keep a site clear on each side.
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend new_cells [$inst getName]
+    }
+  }
+  if {[llength $new_cells]} {
+    set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Every net of a new, moved or resized cell, and every net whose pins
+  # changed, loses its wires, so that the router rebuilds it whole.
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $pin_counts $name] && [dict get $pin_counts $name] != [llength [$net getITerms]]} {
+      dict set touched $name $net
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "nets rebuilt: [dict size $touched]"
+  global_route -end_incremental
+  check_placement -verbose
+
+  # INCREMENTAL ROUTE
+  detailed_route -output_drc $reports_dir/drc.rpt -verbose 1
+  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  global_connect
+  check_placement -verbose
+}
+
+write_db $out/$::env(ECO_OUT).odb

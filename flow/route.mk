@@ -23,8 +23,11 @@ $(FLOW_DIR)/stamps/groute: $(FLOW_DIR)/5_1_shift.odb FORCE
 $(FLOW_DIR)/stamps/route: $(FLOW_DIR)/6_groute.odb FORCE
 	$(call stamp,flow/setup.tcl flow/droute.tcl $<,$(DESIGN))
 
-$(FLOW_DIR)/stamps/eco: $(FLOW_DIR)/7_route.odb FORCE
-	$(call stamp,flow/corners.tcl flow/reports.tcl flow/eco.tcl $(SDC_FUNC) $(SDC_SHIFT) $<,$(DESIGN))
+$(FLOW_DIR)/stamps/eco_shift: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_route.spef FORCE
+	$(call stamp,flow/corners.tcl flow/eco.tcl $(SDC_SHIFT) $^,$(DESIGN))
+
+$(FLOW_DIR)/stamps/eco: $(FLOW_DIR)/8_1_eco.odb $(FLOW_DIR)/8_1_eco.spef FORCE
+	$(call stamp,flow/corners.tcl flow/eco.tcl $(SDC_FUNC) $^,$(DESIGN))
 
 $(FLOW_DIR)/stamps/final: $(FLOW_DIR)/8_eco.odb FORCE
 	$(call stamp,flow/corners.tcl flow/reports.tcl flow/final.tcl $(SDC_FUNC) $<,$(DESIGN))
@@ -45,8 +48,17 @@ $(FLOW_DIR)/6_groute.odb: $(FLOW_DIR)/stamps/groute
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/stamps/route
 	$(call run_stage,flow/droute.tcl,7_route)
 
+# ECO
+# Hold is repaired on the routed database, shift first and then func, each
+# round on the parasitics extracted from its input in a session of its own.
+$(FLOW_DIR)/7_route.spef $(FLOW_DIR)/8_1_eco.spef: $(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb flow/eco_extract.tcl
+	ECO_IN=$* $(call run_stage,flow/eco_extract.tcl,$*_extract)
+
+$(FLOW_DIR)/8_1_eco.odb: $(FLOW_DIR)/stamps/eco_shift
+	ECO_MODE=shift ECO_IN=7_route ECO_OUT=8_1_eco $(call run_stage,flow/eco.tcl,8_1_eco)
+
 $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/stamps/eco
-	$(call run_stage,flow/eco.tcl,8_eco)
+	ECO_MODE=func ECO_IN=8_1_eco ECO_OUT=8_eco $(call run_stage,flow/eco.tcl,8_eco)
 
 # The final stage also writes the DEF, netlists, SPEF and LEF beside it.
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/stamps/final
