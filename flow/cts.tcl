@@ -350,10 +350,15 @@ check_placement -verbose
 # 0.032 or 0.16 um), and a trial with twice the width kept about 650 width
 # and rectangle violations through 30 router iterations. The trunks therefore
 # take the next legal width on the clock layers M4 to M7, and the short pin
-# stubs on M2 and M3 keep the minimum.
+# stubs on M2 and M3 keep the minimum. The port nets keep the default rule,
+# because a wide wire on a clock pin made a bent pin shape in run T3
+# (Rect_Only on M4 and M5, M4.AUX.3 at w_clk).
 create_ndr -name clock_trunk -width {M2:M3 *1 M4:M5 0.12 M6:M7 0.16} -spacing {M2:M7 *2}
 set trunks 0
 foreach net [sta::find_all_clk_nets] {
+  if {[llength [$net getBTerms]] > 0} {
+    continue
+  }
   set leaf 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {

@@ -13,7 +13,8 @@ ROUTED_ODB ?= $(FLOW_DIR)/final.odb
 UNROUTED_ODB ?= $(FLOW_DIR)/6_groute.odb
 SPEF_SS ?= $(FLOW_DIR)/6_final_ss.spef
 SPEF_FF ?= $(FLOW_DIR)/6_final_ff.spef
-UTIL_TARGET ?=
+# The specification's 52% of the core, cells, taps and macros, within a point.
+UTIL_TARGET ?= 52
 LAYOUT_FLAGS ?=
 
 # The flow's own OPENROAD carries its flags already, so only its first word,
@@ -119,6 +120,7 @@ checks-cases: $(ROUTED_ODB) $(UNROUTED_ODB)
 	@grep -q "FAIL: M7 shape of VDD" $(CASES_DIR)/layout_slvt.log || { echo "power strap in an M7 band not caught"; exit 1; }
 	@grep -q "FAIL: M7 shape of layout_checks_band_net" $(CASES_DIR)/layout_slvt.log || { echo "signal in an M7 band not caught"; exit 1; }
 	@grep -q "FAIL: signal layout_checks_m8_net has a shape on M8" $(CASES_DIR)/layout_slvt.log || { echo "signal on M8 not caught"; exit 1; }
+	$(call must_fail,$(firstword $(OPENROAD)) -python -no_init scripts/layout_checks.py $(ROUTED_ODB) $(LAYOUT_FLAGS) --util-target 60,layout_utilization,FAIL: utilization)
 	rm -rf $(CASES_DIR)/reset_xcheck
 	mkdir -p $(CASES_DIR)/reset_xcheck
 	cp -r rtl $(CASES_DIR)/reset_xcheck/
