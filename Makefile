@@ -29,8 +29,11 @@ check-floorplan: build/flow/4_place.odb
 # then the full sign-off run in both modes and the project's own checks.
 handoff: final gds views
 
+# A release run adds SIGNOFF_FLAGS=--record, which writes runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff-run: handoff
-	signoff run signoff/kcal.toml -j $(SIGNOFF_JOBS) --out build/signoff/full
+	signoff run signoff/kcal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full
 
 signoff: signoff-run checks scan-sim
 
