@@ -93,13 +93,15 @@ if {$misses > 0} {
   }
   puts "nets rebuilt: [dict size $touched]"
   global_route -end_incremental
-  check_placement -verbose
 
   # INCREMENTAL ROUTE
-  detailed_route -output_drc $reports_dir/drc.rpt -verbose 1
+  # The fill goes back before the router runs. Without it the cells' rails
+  # had gaps, the first trial on run T3 kept about 950 violations, and the
+  # router lost the access point of an untouched SI pin (DRT-1231).
   filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
   global_connect
   check_placement -verbose
+  detailed_route -output_drc $reports_dir/drc.rpt -verbose 1
 }
 
 write_db $out/$::env(ECO_OUT).odb

@@ -24,10 +24,10 @@ $(FLOW_DIR)/stamps/route: $(FLOW_DIR)/6_groute.odb FORCE
 	$(call stamp,flow/setup.tcl flow/droute.tcl $<,$(DESIGN))
 
 $(FLOW_DIR)/stamps/eco_shift: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_route.spef FORCE
-	$(call stamp,flow/corners.tcl flow/eco.tcl $(SDC_SHIFT) $^,$(DESIGN))
+	$(call stamp,flow/corners.tcl flow/eco.tcl $(SDC_SHIFT) $(filter-out FORCE,$^),$(DESIGN))
 
 $(FLOW_DIR)/stamps/eco: $(FLOW_DIR)/8_1_eco.odb $(FLOW_DIR)/8_1_eco.spef FORCE
-	$(call stamp,flow/corners.tcl flow/eco.tcl $(SDC_FUNC) $^,$(DESIGN))
+	$(call stamp,flow/corners.tcl flow/eco.tcl $(SDC_FUNC) $(filter-out FORCE,$^),$(DESIGN))
 
 $(FLOW_DIR)/stamps/final: $(FLOW_DIR)/8_eco.odb FORCE
 	$(call stamp,flow/corners.tcl flow/reports.tcl flow/final.tcl $(SDC_FUNC) $<,$(DESIGN))
