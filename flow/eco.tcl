@@ -21,7 +21,12 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
 set misses [sta::endpoint_violation_count min]
 puts "hold misses before the round: $misses"
 
-if {$misses > 0} {
+# The repair round is switched on by ECO_REPAIR=1. Its incremental detailed
+# route on run N1 kept about 860 M2 spacing violations through two iterations
+# of 15 minutes each, so by default the stage reports and passes the routed
+# database on.
+set repair [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)}]
+if {$misses > 0 && $repair} {
   # HOLD REPAIR
   # The fill is taken out so that the new buffers find room, and each net
   # whose pins change loses its wires, so that the router rebuilds it whole.
