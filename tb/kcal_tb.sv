@@ -123,6 +123,7 @@ module kcal_tb;
   int     fail_limit = 20;
   real    last_access_end = -1.0;
   longint core_cycle = 0;
+  real    core_rise_time = 0.0;
   longint cfg_cycle = 0;
 
   // LANE STATE
@@ -150,6 +151,7 @@ module kcal_tb;
   real         hist_time [4][HIST];
   longint      hist_cycle [4][HIST];
   longint      hist_edge [4][HIST];      // last core edge before the lane edge that writes the word
+  real         hist_edge_gap [4][HIST];  // lane edge after that core edge in ns, -1 until the edge
 
   // VECTORS
   logic [63:0] correction_vec [0:CORRECTION_DATA + 4 * CORRECTION_SAMPLES - 1];
@@ -205,6 +207,10 @@ module kcal_tb;
   bit     prev_valid = 1'b0;
   longint flush_start = 0;           // earliest core edge at which the last search can have started
   int     release_slack = 1000;      // smallest margin of a released frame over the flush
+  int     release_fill [4];          // FILL expected from the lane edges of the last release
+  bit     release_fill_loose [4];    // a lane edge met a core edge, so one more or one less is right too
+  bit     release_fill_known = 1'b0;
+  int     fill_exact_checks = 0;
   real    last_core_edge = 0.0;
   longint valid_fall_cycle = 0;
   int     valid_drops = 0;
@@ -328,7 +334,10 @@ module kcal_tb;
     forever begin
       half_count++;
       #(start + half_count * core_period / 2.0 - $realtime);
-      if (!core_clk) core_cycle++;
+      if (!core_clk) begin
+        core_cycle++;
+        core_rise_time = $realtime;
+      end
       core_clk = ~core_clk;
     end
   end
@@ -440,6 +449,7 @@ module kcal_tb;
         hist_word[n][slot] = word;
         hist_time[n][slot] = $realtime;
         hist_cycle[n][slot] = core_cycle;
+        hist_edge_gap[n][slot] = -1.0;
         #(launch_wait(t_edge));
         lane_data[n] = data;
         lane_frame[n] = (word % (64'd1 << frame_log2)) == 0;
@@ -449,6 +459,7 @@ module kcal_tb;
         if (t_edge > $realtime) #(t_edge - $realtime);
         lane_clk[n] = 1'b1;
         hist_edge[n][slot] = core_cycle;
+        hist_edge_gap[n][slot] = $realtime - core_rise_time;
         word++;
         t_edge = t_edge + lane_period * (1.0 + lane_drift[n]);
       end
@@ -1065,6 +1076,35 @@ module kcal_tb;
     end
   endtask
 
+  // The first read of a release is 9 edges before the launch of the frame's first output word (read, slot
+  // register, 7 correction stages, output register), and the fill is formed in the cycle before that edge. The
+  // binary write pointer there covers the words that a lane edge wrote before core edge launch - 13, since the
+  // pointer takes the two synchronizer edges and its own register. The marked word is the head.
+  task automatic note_release_fill(input longint word);
+    longint last_edge;
+    longint w;
+    int slot;
+    real gap;
+    last_edge = core_cycle - 1 - 13;
+    for (int l = 0; l < 4; l++) begin
+      w = word;
+      while (w < word + 8) begin
+        slot = int'(w % HIST);
+        if (hist_word[l][slot] != w || hist_edge_gap[l][slot] < 0.0 || hist_edge[l][slot] > last_edge) break;
+        w++;
+      end
+      release_fill[l] = int'(w - word);
+      release_fill_loose[l] = 1'b0;
+      for (longint v = w - 1; v <= w; v++) begin
+        slot = int'(v % HIST);
+        gap = hist_edge_gap[l][slot];
+        if (v >= word && hist_word[l][slot] == v && gap >= 0.0 && (gap < 0.002 || gap > core_period - 0.002))
+          release_fill_loose[l] = 1'b1;
+      end
+    end
+    release_fill_known = 1'b1;
+  endtask
+
   always @(posedge core_clk) begin : output_monitor
     longint word;
     longint frame_words;
@@ -1077,8 +1117,10 @@ module kcal_tb;
       frame_fill = 0;
       prev_valid = 1'b0;
       flush_start = core_cycle - 9;
+      release_fill_known = 1'b0;
     end else begin
       if (n_valid === 1'b1 && n_frame !== 1'b0 && n_frame !== 1'b1) fail("n_frame unknown with n_valid high");
+      if (n_valid === 1'b1 && !prev_valid) release_fill_known = 1'b0;
       // a stretch of valid words that started on a frame of the old epoch is not judged
       if (n_valid === 1'b1 && old_epoch_stretch) begin
         synced = 1'b0;
@@ -1104,6 +1146,7 @@ module kcal_tb;
               evaluate(frame_fill, frame_first_cycle, 2 * frame_word);
             end else begin
               if (mode != MODE_OFF) check_release_frame(word);
+              note_release_fill(word);
               // words that came before the first marker belong to the previous frame
               if (stash_count > 0) begin
                 for (int i = 0; i < stash_count; i++) buffer_word(i, stash[i], 2 * word - stash_count + i);
@@ -1308,10 +1351,18 @@ module kcal_tb;
 
   task automatic check_fill(input string what);
     logic [31:0] data;
+    int seen;
+    string either;
     reg_read(A_FILL, data);
     for (int l = 0; l < 4; l++) begin
-      if (data[4 * l +: 4] < 4'd1 || data[4 * l +: 4] > 4'd6) fail($sformatf("%s: FILL 0x%08h, lane %0d fill at release out of 1..6", what, data, l));
+      seen = int'(data[4 * l +: 4]);
+      either = release_fill_loose[l] ? " or one either side" : "";
+      if (seen < 1 || seen > 6) fail($sformatf("%s: FILL 0x%08h, lane %0d fill at release out of 1..6", what, data, l));
+      if (release_fill_known && seen != release_fill[l] && !(release_fill_loose[l] && (seen == release_fill[l] - 1 || seen == release_fill[l] + 1)))
+        fail($sformatf("%s: FILL 0x%08h, lane %0d fill at release %0d, the lane edges give %0d%s", what, data, l, seen,
+                       release_fill[l], either));
     end
+    if (release_fill_known) fill_exact_checks++;
   endtask
 
   // Drop w_req after w_ack and wait for w_ack to fall, as reg_access does.
@@ -2101,7 +2152,7 @@ module kcal_tb;
     swap_locks();
   endtask
 
-  // Requests that meet a pending swap, checked sample by sample. Frames of 256 words leave about 500 core
+  // Requests that meet a pending swap, checked sample by sample. Frames of 512 words leave about 1000 core
   // cycles between boundaries, so the accesses below certainly fall between a request and its boundary.
   task automatic swap_locks();
     logic [31:0] data;
@@ -2121,13 +2172,13 @@ module kcal_tb;
     for (int l = 0; l < 4; l++) stim_bias[l] = 0;
     stim_low = -60;
     stim_high = 60;
-    frame_log2 = 8;
-    write_ctrl(1'b0, 1'b1, 1'b0, 8, 6);
+    frame_log2 = 9;
+    write_ctrl(1'b0, 1'b1, 1'b0, 9, 6);
     restart_lanes();
     wait_core(40);
     command(CMD_REALIGN);
     wait_core(20);
-    wait_valid(6000, "realign with 256-word frames");
+    wait_valid(8000, "realign with 512-word frames");
     load_table(60, 67, 2000);
     table_swap();
     wait_status_clear(32'h10, 50, "table swap before the lock checks");
@@ -2176,8 +2227,11 @@ module kcal_tb;
       coef_swap();
       reg_read(A_STATUS, data);
       if (data[3] !== 1'b1) fail($sformatf("STATUS 0x%08h right after a coefficient swap shows no swap pending", data));
-      reg_access(1'b1, A_SHADOW + 16'(4 * lane), 32'((request_offset[lane] + 1111) & 16'hFFFF), data, err);
-      if (err !== 1'b1) fail($sformatf("SHADOW_OFFSET %0d written while a coefficient swap was pending: w_err %b, expected 1", lane, err));
+      // every lane, since each lane has its own write select
+      for (int l = 0; l < 4; l++) begin
+        reg_access(1'b1, A_SHADOW + 16'(4 * l), 32'((request_offset[l] + 1111) & 16'hFFFF), data, err);
+        if (err !== 1'b1) fail($sformatf("SHADOW_OFFSET %0d written while a coefficient swap was pending: w_err %b, expected 1", l, err));
+      end
       reg_access(1'b1, A_SHADOW + 16'(4 * lane + 1), 32'(request_gain[lane] + 777), data, err);
       if (err !== 1'b1) fail($sformatf("SHADOW_GAIN %0d written while a coefficient swap was pending: w_err %b, expected 1", lane, err));
       if (round == 1) begin
@@ -2186,7 +2240,7 @@ module kcal_tb;
       end
       reg_read(A_STATUS, data);
       if (data[3] !== 1'b1) fail($sformatf("STATUS 0x%08h: the swap was no longer pending after the refused writes, so the check proves nothing", data));
-      reg_expect(A_SHADOW + 16'(4 * lane), 32'(request_offset[lane] & 16'hFFFF), 32'hFFFFFFFF, "SHADOW_OFFSET after a refused write");
+      for (int l = 0; l < 4; l++) reg_expect(A_SHADOW + 16'(4 * l), 32'(request_offset[l] & 16'hFFFF), 32'hFFFFFFFF, "SHADOW_OFFSET after a refused write");
       reg_expect(A_SHADOW + 16'(4 * lane + 1), 32'(request_gain[lane]), 32'hFFFFFFFF, "SHADOW_GAIN after a refused write");
       reg_expect(A_SHADOW + 16'(4 * lane + 2), 32'(request_trim[lane] & 10'h3FF), 32'hFFFFFFFF, "SHADOW_TRIM after a refused write");
       wait_status_clear(32'h8, 50, "coefficient swap with refused writes");
@@ -2626,6 +2680,48 @@ module kcal_tb;
     reg_read(A_SHADOW, data);
     if (sext16(data[15:0]) == decode_offset[0] + 1000) fail("SHADOW_OFFSET 0 kept the host value after background updates were enabled again");
     if (decode_commits == commits) fail("no commit after background updates were enabled again with a 20 LSB offset error");
+
+    estimator_levels();
+  endtask
+
+  // Constant lane levels with offset 0 and gain 1.0 give y = 16x, so every term of a block is the same and the
+  // registers follow in closed form. Each slope is a multiple of 16, which leaves its low bits at 0.
+  task automatic estimator_levels();
+    int levels [2][4];
+    int y [4];
+    int expected [3];
+    int seen;
+    string field [3];
+    logic [31:0] data;
+    levels = '{'{40, -25, 90, 60}, '{-70, 30, -15, -50}};
+    field = '{"EST_MEAN", "EST_MAG", "EST_CORR"};
+    mode = MODE_OFF;
+    write_ctrl(1'b0, 1'b0, 1'b0, 4, 6);
+    for (int l = 0; l < 4; l++) write_shadow(l, 0, 16384, 0);
+    coef_swap();
+    wait_status_clear(32'h8, 50, "unit coefficients before the level check");
+    tone_amplitude = 0.0;
+    for (int p = 0; p < 2; p++) begin
+      for (int l = 0; l < 4; l++) begin
+        inject_offset[l] = real'(levels[p][l]);
+        y[l] = 16 * levels[p][l];
+      end
+      // blocks of 64 samples are 32 core cycles, so several whole blocks see only the new levels
+      wait_core(300);
+      for (int l = 0; l < 4; l++) begin
+        expected[0] = y[l];
+        expected[1] = (y[l] < 0) ? -y[l] : y[l];
+        expected[2] = ((y[l] > 0) ? 1 : -1) * (y[(l + 1) % 4] - y[(l + 3) % 4]);
+        for (int f = 0; f < 3; f++) begin
+          reg_read(A_EST + 16'(4 * l + f), data);
+          seen = (f == 1) ? int'(data[15:0]) : sext16(data[15:0]);
+          if (seen != expected[f])
+            fail($sformatf("constant levels %0d %0d %0d %0d LSB: %s %0d is %0d, expected %0d", levels[p][0], levels[p][1],
+                           levels[p][2], levels[p][3], field[f], l, seen, expected[f]));
+        end
+      end
+    end
+    $display("background: estimator registers checked at two sets of constant lane levels");
   endtask
 
   // ALIGNMENT
@@ -2800,7 +2896,8 @@ module kcal_tb;
       wait_frames(2);
       check_fill($sformatf("lane %0d reset %0d cycles into the hold", lane, j));
     end
-    $display("drift: n_valid dropped %0d times", valid_drops);
+    if (fill_exact_checks == 0) fail("no FILL read could be matched against the lane edges of its release");
+    $display("drift: n_valid dropped %0d times, %0d FILL reads matched against the lane edges", valid_drops, fill_exact_checks);
   endtask
 
   // CALIBRATION
@@ -3141,6 +3238,7 @@ module kcal_tb;
         hist_time[l][i] = 0.0;
         hist_cycle[l][i] = 0;
         hist_edge[l][i] = 0;
+        hist_edge_gap[l][i] = -1.0;
       end
     if ($value$plusargs("period_ns=%f", period)) core_period = period;
     if ($value$plusargs("fail_limit=%d", fail_limit)) $display("stopping after %0d failed checks", fail_limit);
