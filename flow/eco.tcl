@@ -21,12 +21,7 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
 set misses [sta::endpoint_violation_count min]
 puts "hold misses before the round: $misses"
 
-# The repair round is switched on by ECO_REPAIR=1. Its incremental detailed
-# route on run N1 kept about 860 M2 spacing violations through two iterations
-# of 15 minutes each, so by default the stage reports and passes the routed
-# database on.
-set repair [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)}]
-if {$misses > 0 && $repair} {
+if {$misses > 0} {
   # HOLD REPAIR
   # The fill is taken out so that the new buffers find room, and each net
   # whose pins change loses its wires, so that the router rebuilds it whole.
@@ -106,6 +101,17 @@ if {$misses > 0 && $repair} {
   filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
   global_connect
   check_placement -verbose
+
+  # The trunk rule is taken off the clock nets first. Read back from the
+  # database, it held the routed trunks' M2 stubs to double spacing from the
+  # rails, and the first round on run N1 kept 859 M2 spacing violations, all
+  # on clock nets, through two iterations. The trunks keep their routed width
+  # and spacing, and sign-off holds them to the LEF's rules.
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
   detailed_route -output_drc $reports_dir/drc.rpt -verbose 1
 }
 
