@@ -20,8 +20,10 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
   > $reports_dir/hold_before.txt
 set misses [sta::endpoint_violation_count min]
 puts "hold misses before the round: $misses"
+set slews [sta::max_slew_violation_count]
+puts "slew misses before the round: $slews"
 
-if {$misses > 0} {
+if {$misses > 0 || $slews > 0} {
   # HOLD REPAIR
   # The fill is taken out so that the new buffers find room, and each net
   # whose pins change loses its wires, so that the router rebuilds it whole.
@@ -35,6 +37,13 @@ if {$misses > 0} {
     dict set pin_counts [$net getName] [llength [$net getITerms]]
   }
   global_route -start_incremental
+
+  # The table write-half select fans out to 512 mask pins through the
+  # placement's buffer tree, and its routed wires left one branch at 329 ps
+  # of slew against 320 ps in run R1, so the round repairs slew first.
+  if {$slews > 0} {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
   repair_timing -hold -hold_margin 4 -verbose
 
   # Cells that were there before are locked while the new ones are legalized,
