@@ -44,6 +44,9 @@ if {$misses > 0 || $slews > 0} {
   if {$slews > 0} {
     repair_design -slew_margin 10 -cap_margin 10
   }
+  if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -repair_tns 100 -verbose
+  }
   repair_timing -hold -hold_margin 4 -verbose
 
   # Cells that were there before are locked while the new ones are legalized,
