@@ -924,9 +924,25 @@ gets a chain of buffers at its pin.
 Macro clock pins are taken off the clock nets before the tree is built and hung on
 the register tree after it, each macro on a buffer of its own. The buffer first
 stands beside the nearest ungated leaf buffer, and moves up the tree one level at a
-time until the macro's clock arrives no later than the register mean, because each
-of the 1,444 macro inputs needs about 55 ps of hold. Tree roots and trunks get a
-double-width, double-spacing rule.
+time until the macro's clock leads, by 10 ps, both the register mean and the mean of
+the registers that drive the macro's inputs, because each of the 1,444 macro inputs
+needs about 55 ps of hold. The 10 ps cover what routing moves: in run T3, with the
+register mean alone as the target, four table clocks ended 3 to 17 ps after their
+drivers. Tree roots and trunks are routed at double spacing and at the next
+legal width above the minimum (0.12 um on M4 and M5, 0.16 um on M6 and M7), since
+the kit's width tables allow no double width. The clock port nets keep the default
+rule, because a wide wire on the pin bends the pin shape.
+
+Hold ECO
+~~~~~~~~
+
+The routed database gets a hold repair round for ``shift`` and then for ``func``,
+each on parasitics extracted in a session of its own, at both hold corners, with
+the SDC's 8 ps hold uncertainty and a 4 ps repair margin. The round also repairs
+slew and setup when it finds misses. Only new and resized cells move, the nets
+they touch are rerouted incrementally, and the trunk rule comes off the clock
+nets before the route (runs/eco_1.rst). A round with nothing to repair passes the
+database on unchanged.
 
 At most 28% of the cells may be SLVT. Synthesis maps with LVT and RVT first, and
 SLVT is used only where the slack needs it.
