@@ -40,12 +40,27 @@ if {$misses > 0 || $slews > 0} {
 
   # The table write-half select fans out to 512 mask pins through the
   # placement's buffer tree, and its routed wires left one branch at 329 ps
-  # of slew against 320 ps in run R1, so the round repairs slew first.
+  # of slew against 320 ps in run R1. The buffer that drives a pin over its
+  # slew limit takes the next stronger size. A repair_design round in its
+  # place split the net, and the router then stopped on a connectivity error
+  # (DRT-0206).
   if {$slews > 0} {
-    repair_design -slew_margin 10 -cap_margin 10
-  }
-  if {[sta::worst_slack -max] < 0} {
-    repair_timing -setup -repair_tns 100 -verbose
+    with_output_to_variable slew_report {report_check_types -max_slew -violators}
+    foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $slew_report] {
+      set driver [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput]
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      set sizes {BUFx2 BUFx4 BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx10 BUFx6f BUFx12 BUFx8 BUFx12}
+      set size [lindex [split $master _] 0]
+      if {![dict exists $sizes $size]} {
+        puts "slew at $pin: driver [$inst getName] is a $master, left as it is"
+        continue
+      }
+      set stronger [dict get $sizes $size]
+      set target [[ord::get_db] findMaster "${stronger}_[join [lrange [split $master _] 1 end] _]"]
+      puts "slew at $pin: [$inst getName] $master to [$target getName]"
+      $inst swapMaster $target
+    }
   }
   repair_timing -hold -hold_margin 4 -verbose
 
