@@ -23,7 +23,7 @@ puts "hold misses before the round: $misses"
 set slews [sta::max_slew_violation_count]
 puts "slew misses before the round: $slews"
 
-if {$misses > 0 || $slews > 0} {
+if {$misses > 0} {
   # HOLD REPAIR
   # The fill is taken out so that the new buffers find room, and each net
   # whose pins change loses its wires, so that the router rebuilds it whole.
@@ -38,30 +38,10 @@ if {$misses > 0 || $slews > 0} {
   }
   global_route -start_incremental
 
-  # The table write-half select fans out to 512 mask pins through the
-  # placement's buffer tree, and its routed wires left one branch at 329 ps
-  # of slew against 320 ps in run R1. The buffer that drives a pin over its
-  # slew limit takes the next stronger size. A repair_design round in its
-  # place split the net, and the router then stopped on a connectivity error
-  # (DRT-0206).
-  if {$slews > 0} {
-    with_output_to_variable slew_report {report_check_types -max_slew -violators}
-    foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $slew_report] {
-      set driver [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput]
-      set inst [$driver getInst]
-      set master [[$inst getMaster] getName]
-      set sizes {BUFx2 BUFx4 BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx10 BUFx6f BUFx12 BUFx8 BUFx12}
-      set size [lindex [split $master _] 0]
-      if {![dict exists $sizes $size]} {
-        puts "slew at $pin: driver [$inst getName] is a $master, left as it is"
-        continue
-      }
-      set stronger [dict get $sizes $size]
-      set target [[ord::get_db] findMaster "${stronger}_[join [lrange [split $master _] 1 end] _]"]
-      puts "slew at $pin: [$inst getName] $master to [$target getName]"
-      $inst swapMaster $target
-    }
-  }
+  # Slew misses are reported and left. The one of run R1 is on the table
+  # write-half select, which fans out to the tables' 512 mask pins. Splitting
+  # that net (repair_design) or resizing its driver made the incremental route
+  # stop on an open (DRT-0206) at the mask pins, in two trials.
   repair_timing -hold -hold_margin 4 -verbose
 
   # Cells that were there before are locked while the new ones are legalized,

@@ -16,3 +16,9 @@ T2,route,3,,,,0,about 500 after 50 iterations (stopped),13896,40,0,,2026-12-22,d
 T3,groute,3,15.6,0.0,-0.6,0,,13896,40,0,,2026-12-22,d93b8cb,route_1
 T3,route,3,35.5,0.0,-0.5,0,0,13896,40,0,48,2026-12-23,d93b8cb,route_1
 T3,signoff,3,35.5,0.0,-8.7,0,see signoff_1,13897,39.7,0,23,2026-12-23,d3f5e9d,signoff_1
+N1,place,3,19.9,0.0,18.1,,,13108,49,0,10,2026-12-23,874000e to 93a5ee7,floorplan_2
+N1,cts,3,11.2,0.0,8.4,,,13777,52,0,12,2026-12-23,874000e to 93a5ee7,floorplan_2
+N1,groute,3,-12.9,-0.052,1.1,0,,13912,52,0,6,2026-12-23,874000e to 93a5ee7,floorplan_2
+N1,route,3,,,,0,0,13912,52,0,40,2026-12-23,874000e to 93a5ee7,floorplan_2
+N1,eco,3,,,-8.9,0,stopped: 861 router violations after 2 iterations,,,,35,2026-12-23,5247665 + uncommitted,eco_1
+R1,signoff,3,2.3,0.0,-2.9,0,0,13791,52.0,0,30,2026-12-23,68d896a to 03d0eee,signoff_2
