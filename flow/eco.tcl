@@ -23,7 +23,12 @@ puts "hold misses before the round: $misses"
 set slews [sta::max_slew_violation_count]
 puts "slew misses before the round: $slews"
 
-if {$misses > 0} {
+# The func round repairs only when ECO_REPAIR_MODES names it. On run R2 its
+# incremental route, on the database that the shift round had routed, stopped
+# three times on an open (DRT-0206) with 16 violations left, whether it carried
+# 18 hold buffers alone or a slew fix as well.
+set repair_modes [expr {[info exists ::env(ECO_REPAIR_MODES)] ? $::env(ECO_REPAIR_MODES) : "shift"}]
+if {$misses > 0 && $mode in $repair_modes} {
   # HOLD REPAIR
   # The fill is taken out so that the new buffers find room, and each net
   # whose pins change loses its wires, so that the router rebuilds it whole.
