@@ -23,11 +23,12 @@ puts "hold misses before the round: $misses"
 set slews [sta::max_slew_violation_count]
 puts "slew misses before the round: $slews"
 
-# The func round repairs only when ECO_REPAIR_MODES names it. On run R2 its
-# incremental route, on the database that the shift round had routed, stopped
-# three times on an open (DRT-0206) with 16 violations left, whether it carried
-# 18 hold buffers alone or a slew fix as well.
-set repair_modes [expr {[info exists ::env(ECO_REPAIR_MODES)] ? $::env(ECO_REPAIR_MODES) : "shift"}]
+# A round repairs only when ECO_REPAIR_MODES names its mode. In run R2 the
+# shift round routed clean by the router's count, but the streamed layout had
+# seven clock nets open (signoff lvs), and the func round's route on the
+# shift round's database stopped three times on an open (DRT-0206). Until
+# that is mended the rounds report and pass the routed database on.
+set repair_modes [expr {[info exists ::env(ECO_REPAIR_MODES)] ? $::env(ECO_REPAIR_MODES) : ""}]
 if {$misses > 0 && $mode in $repair_modes} {
   # HOLD REPAIR
   # The fill is taken out so that the new buffers find room, and each net
