@@ -126,11 +126,9 @@ flop has only an inverted output.
 Physical
 --------
 
-The block is a 1.6:1 rectangle with its long edges north and south. The first
-placed outline is 240.2 x 150.1 um, placed at 41% with nine solver cells
-(placement 1). The outline is fixed at RTL freeze from the routed first pass, at
-52% utilization, and the LEF then gives it exactly. Until then, plan for about
-240 x 150 um.
+The block is a 210.384 x 131.490 um rectangle (1.6:1) with its long edges north
+and south, fixed at RTL freeze from the routed first pass so that the routed
+design fills 52% of its core. The LEF gives it exactly.
 
 * Pins: north and south on M5, west and east on M4, none on M7.
   ``s_laneN_*`` sit under lane column N, with lane 0 at the west, and ``n_data`` is
@@ -140,37 +138,26 @@ placed outline is 240.2 x 150.1 um, placed at 41% with nine solver cells
   port is on the west edge and the scan ports on the east edge.
 * The block routes signals on M2 to M7. It leaves M7 free in three vertical bands,
   each a ninth of the block's width, starting at 1/9, 4/9 and 7/9 of the width
-  (x = 26.7 to 53.4, 106.8 to 133.4 and 186.8 to 213.5 um on the first outline).
+  (x = 23.38 to 46.75, 93.50 to 116.88 and 163.63 to 187.01 um).
   These bands are the top's third of M7 for sampling-clock and serializer routes.
   The LEF obstructs M1 to M7 everywhere else.
 * M8 and M9 carry power. The block's supply pins (VDD and VSS) are its M9 straps
-  (1.6 um wide, 21.6 um pitch), and the top joins them from its own grid on M9 and
-  above. The top must not route
-  signals over the block on M8 or M9.
+  (1.6 um wide, one of each every 10.8 um), and the top joins them from its own
+  grid on M9 and above. The top must not route signals over the block on M8 or M9.
 
 Power and IR drop
 -----------------
 
-The specification's static IR limit of 2% per rail covers the whole path from the
-bumps to the block's cells, and the drops of the two levels add. We share it out as
-follows:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Share of the supply
-     - Measured from
-   * - block
-     - 0.5%
-     - its M9 supply pins to its cells
-   * - top
-     - 1.5%
-     - the bumps to the block's M9 supply pins
-
-The block's drop is computed with 3 mW per record macro and 4 mW per table macro
-(44 mW in all) plus the power of the bench's sustained workload. The hand-off
-records the block's power and drop.
+The block is signed off against the specification's static limit of 2% per rail,
+measured from its M9 supply pins to its cells, with 3 mW per record macro and 4 mW
+per table macro added to the macros' own power and the bench's sustained workload
+(134.4 mW in all). Run R1 read 1.24% on VDD and 1.54% on VSS (8.7 and 10.8 mV),
+both at a clock buffer under the second M7 band. The drops of the two levels add,
+so where the chip's 2% also covers the path from the bumps to the block's pins,
+the top has 0.46% left on VSS. The block's grid was first planned for a 0.5% share,
+which this design does not meet: the table macros alone draw 79 mW through 8.36 um
+wide M4 supply bars. A tighter share needs a denser M6 and M7 grid inside the
+bands, which the top reserves.
 
 What the top must provide
 -------------------------
@@ -185,6 +172,7 @@ What the top must provide
 * Drivers no weaker than ``BUFx2_ASAP7_75t_R`` on inputs, and no more than 5 fF on
   outputs without a buffer.
 * The three M7 bands for its own routes, no signal routes over the block on M8 or
-  M9, and a supply grid that meets the block's M9 pins with at most 1.5% drop.
+  M9, and a supply grid that meets the block's M9 pins with at most the drop left
+  over from the chip's budget (0.46% if the chip holds 2% from the bumps).
 * The scan clock on all six clock ports in ``shift``, and ``scan_en`` and
   ``test_mode`` tied to 0 in functional operation.

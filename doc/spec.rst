@@ -834,7 +834,7 @@ the current from 10% of the core, so the budget is set at a table.
 
    * - Part
      - Budget
-     - Estimate
+     - Hand estimate
      - Basis
    * - M9 and M8
      - 2
@@ -862,6 +862,18 @@ the current from 10% of the core, so the budget is set at a table.
      - 2
      -
      -
+
+Run R1 read 1.24% on VDD and 1.54% on VSS (8.7 and 10.8 mV), worst at a clock
+buffer under the second band, where M6 carries the current 23 um sideways. The
+tables are no longer the worst points. Its drop map (scripts/drop_map.py on the
+sign-off run's VSS file, worst mV per 12 um tile) shows the bands:
+
+::
+
+     96   2  6  8 10  6  2  2  5  8  9  5  3  2  3  4  3  4  .
+     84   2  . 10 10  .  2  3  .  8 11  2  2  2  2  3  3  .  .
+     72   2  . 10 10  .  3  2  .  8  7  3  2  1  1  1  1  3  .
+     60   1  5  8  9  6  2  2  5  5  5  5  2  1  1  1  2  .  .
 
 In run T3 the grid had M8 and M9 at 21.6 um, M6 at 0.288 um and the macro straps
 at 0.12 um every 2.16 um, and three tables stood under the bands. The drop map of
@@ -936,13 +948,14 @@ rule, because a wide wire on the pin bends the pin shape.
 Hold ECO
 ~~~~~~~~
 
-The routed database gets a hold repair round for ``shift`` and then for ``func``,
-each on parasitics extracted in a session of its own, at both hold corners, with
-the SDC's 8 ps hold uncertainty and a 4 ps repair margin. The round also repairs
-slew and setup when it finds misses. Only new and resized cells move, the nets
-they touch are rerouted incrementally, and the trunk rule comes off the clock
-nets before the route (runs/eco_1.rst). A round with nothing to repair passes the
-database on unchanged.
+The routed database goes through an ECO stage for ``shift`` and then for
+``func``, each round on parasitics extracted in a session of its own, at both hold
+corners, with the SDC's 8 ps hold uncertainty. A round counts the hold and slew
+misses. Where ``ECO_REPAIR_MODES`` names its mode it also repairs hold with a 4 ps
+margin, moves only new cells, reroutes the nets they touch incrementally with the
+trunk rule taken off, and puts the fill back. That repair is off by default,
+because in run R2 it left clock nets open (runs/eco_1.rst), so the stage now
+reports and passes the routed database on.
 
 At most 28% of the cells may be SLVT. Synthesis maps with LVT and RVT first, and
 SLVT is used only where the slack needs it.
@@ -1065,7 +1078,9 @@ the rest of the room up to 52%. Sized from the synthesized netlist alone, the sa
 52% would end 10 to 15 points higher after routing. The outline is therefore fixed
 at RTL freeze from the routed first pass, so that standard cells (hold, scan and
 tree buffers included), taps and macros fill 52% of the core, and it then joins
-the limits.
+the limits. The routed first pass (T3) held 13,897 um2 in all, which gave the final
+die of 210.384 x 131.490 um (27,663 um2, 1.600:1). Run R1 at that outline routed
+at 52.0% (13,791 um2 on a 26,748 um2 core).
 
 Solver sizing
 -------------

@@ -75,9 +75,22 @@ had not asked of them while it routed. With the rule taken off, the same state
 routed clean. The trunks keep the width and spacing they were routed with, and
 sign-off's rule check holds rule nets to the LEF's spacing in any case.
 
-Not yet seen
-------------
+In the release run
+------------------
 
-The working round was first run inside the release run (runs/signoff_2.rst). The
-DRT-1231 stop of trials E1 a and b was not seen again once the fill went back,
-but the cause of that pin's lost access point was not found.
+Run R2 ran the working round on run R1's routed database (runs/signoff_2.rst).
+The shift round inserted 79 buffers and routed to 0 violations, but sign-off then
+found seven clock nets open in the streamed layout and 30 clock nets with partial
+parasitics, and setup fell to -6.7 ps. The func rounds on that database stopped on
+an open at the end of the route (DRT-0206) three times. Taking the trunk rule off
+lets the router touch trunk wires that it was not asked to route, and it left
+some of them cut. The round is therefore off by default (``ECO_REPAIR_MODES``
+empty), and the hand-off is R1's database, whose hold misses are 2.9 ps.
+
+Tried, in order: an in-session round (T3, stopped in the guide query), a round in a
+fresh session with fill and padding (stuck at about 860 violations), and a round
+with the trunk rule taken off (routed, but left opens). The next attempt is to
+keep the rule and mark the trunk nets as not to be rerouted, or to repair hold
+before detailed routing with a margin for the routed wires. The DRT-1231 stop of
+trials E1 a and b was not seen again once the fill went back, and its cause was
+not found.

@@ -21,4 +21,6 @@ N1,cts,3,11.2,0.0,8.4,,,13777,52,0,12,2026-12-23,874000e to 93a5ee7,floorplan_2
 N1,groute,3,-12.9,-0.052,1.1,0,,13912,52,0,6,2026-12-23,874000e to 93a5ee7,floorplan_2
 N1,route,3,,,,0,0,13912,52,0,40,2026-12-23,874000e to 93a5ee7,floorplan_2
 N1,eco,3,,,-8.9,0,stopped: 861 router violations after 2 iterations,,,,35,2026-12-23,5247665 + uncommitted,eco_1
-R1,signoff,3,2.3,0.0,-2.9,0,0,13791,52.0,0,30,2026-12-23,68d896a to 03d0eee,signoff_2
+R1,signoff,3,2.3,0.0,-2.9,0,0,13791,52.0,0,180,2026-12-23,68d896a with 03d0eee and 75bfc00,signoff_2
+R2,eco,3,,,,0,stopped: DRT-0206 after the shift round (3 times),,,,60,2026-12-23,f85bd01 to 5aa7771,eco_1
+R2,signoff,3,-6.7,-0.019,-2.3,0,lvs: 7 clock nets open,,52.0,0,30,2026-12-23,106c033,signoff_2
