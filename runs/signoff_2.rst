@@ -63,7 +63,12 @@ The first run printed::
    OPEN  rtl          5 of 6 items passed
            fail registers: 241 of 9931 registers' next states differ from the RTL
 
-Routing, DRC, LVS and IR failed only on their old pending rows. The own checks on
+Routing, DRC, LVS and IR failed only on their old pending rows. The second run,
+with the rows brought up to date, ended::
+
+   SIGNOFF OPEN kcal (not signed off): 25 passed; open: rtl, slack, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+ The own checks on
 R1's final database: crossing table clean at SS and FF (400 paths, six pairs in
 the plan, runs/crossings_ss.rst and runs/crossings_ff.rst), clock-tree report
 PASS, SLVT 0.00%, utilization 52.01%, no shape in the M7 bands and no signal above

@@ -38,7 +38,7 @@ through the SRAM macros rest on their typical-only views with a 10% derate, so t
 | reset | no control output unknown after reset (four-state) | none unknown | `make check-reset-xcheck` |
 | routing, DRC, LVS | clean | router and signoff's rule check: none; kit deck on the GDS: none outside the rules that stock blocks break; lvs passes | signoff routing, drc, lvs |
 | mutants, coverage | signoff's bars | 26 of 30 (bar 26) and 19 of 20; 98.8% of lines, 98.0% of branches | signoff mutants, coverage |
-| sign-off | SIGNOFF PASS in `func` and `shift` | not signed off: slack (hold), electrical (one slew) and rtl (44 RTL and 51 netlist registers unpaired) stay open in signoff/pending | signoff |
+| sign-off | SIGNOFF PASS in `func` and `shift` | not signed off: SIGNOFF OPEN, 25 checks pass; slack (hold), electrical (one slew) and rtl (44 RTL and 51 netlist registers unpaired) stay open in signoff/pending | signoff, runs/signoff.csv |
 
 ## Status
 
