@@ -20,6 +20,30 @@ global_route -congestion_iterations 50 \
   -congestion_report_file $reports_dir/congestion.rpt \
   -verbose
 
+# REPAIR ON GLOBAL ROUTES
+# In run R1 the placement estimates missed what routing made of the table
+# write-half select's buffer tree (349 ps of slew here, 329 ps routed, against
+# 320 ps) and of a few short scan links, which were 1 ps over hold here and
+# 3 ps under it once extracted. Slew, setup and hold are therefore repaired
+# once more on the global routes, hold with a margin for that difference, and
+# the changed nets are routed again.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG* DHLx* DLLx*}
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 8 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair_timing.rpt
+check_placement -verbose
+
 # TIMING
 estimate_parasitics -global_routing
 source flow/reports.tcl

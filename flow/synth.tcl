@@ -51,9 +51,9 @@ setattr -set keep 1 w:* a:keep %i %ci1 w:* %d
 
 # GENERIC SYNTHESIS
 # Kogge-Stone carry trees: a 32-bit add in 750 ps, against 950 ps for the default.
-synth -top $top -run :fine
+synth -top $top -nofsm -nordff -run :fine
 techmap -map +/techmap.v -map +/choices/kogge-stone.v
-synth -top $top -noabc -run fine:
+synth -top $top -nofsm -nordff -noabc -run fine:
 opt -purge
 
 # REGISTER NAMES

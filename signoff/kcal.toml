@@ -32,6 +32,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis"
 
+# CONSTANT REGISTER BITS
+# The low bits of the slot multipliers' carry-save sum vectors are zero by
+# construction, so synthesis removes their flops and the netlist has no
+# partner for them.
+[[retimed]]
+registers = ["g_slot[*].u_slot_correct.product_sum_s3[0]", "g_slot[*].u_slot_correct.product_sum_s3[1]",
+  "g_slot[*].u_slot_correct.term_sum_s5[0]", "g_slot[*].u_slot_correct.term_sum_s5[1]",
+  "g_slot[*].u_slot_correct.term_sum_s5[2]"]
+reason = "synthesis removes the constant low bits of the slot multipliers' carry-save sums"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
