@@ -25,9 +25,10 @@ check-floorplan: build/flow/4_place.odb
 	python3 scripts/check_floorplan.py build/flow/4_place.odb
 
 # HAND-OFF AND FULL SIGN-OFF
-# The routed database, GDS, netlist, SPEF, LEF and one timing view a corner,
-# then the full sign-off run in both modes and the project's own checks.
-handoff: final gds views
+# The routed database, GDS, LEF abstract, netlists with and without supplies,
+# SPEF and Liberty at each corner and a stand-alone SDC for each mode, then
+# the full sign-off run in both modes and the project's own checks.
+handoff: final gds lef views sdc $(SPEF_SS) $(SPEF_FF) $(FLOW_DIR)/final.v $(FLOW_DIR)/final_pg.v
 
 # A release run adds SIGNOFF_FLAGS=--record, which writes runs/signoff.csv.
 SIGNOFF_FLAGS ?=

@@ -1,11 +1,102 @@
 Kolinsky-CAL integration notes
 ==============================
 
-These notes are for the chip team that places ``kcal`` in the receiver. There is
-one block per ADC, four per chip. The block is a hard macro with its own LEF,
-Liberty (one view per corner), netlist, SPEF and GDS. Its ports and registers are
-specified in the interface specification, and its design in the block
+``kcal`` is placed in the receiver as a hard macro, one per ADC and four per chip.
+It is a 210.384 x 131.490 um rectangle (1.6:1) with its long edges north and south.
+Data enters on the south edge from the four banks and leaves on the north edge to
+the down-converter, and the register port is on the west edge. Its ports and
+registers are specified in the interface specification and its design in the block
 specification.
+
+Figures name the run that made them. Run R1 (runs/signoff_2.rst) is the hand-off
+of record until a later full run replaces it. Figures that rest on the SRAM
+macros' typical-only views (timing through a macro, power, IR drop) are estimates.
+
+Pins
+----
+
+The floorplan script gives each group of pins an edge and a range, and the pin
+placer sets the exact positions inside it. Positions can therefore move from run to
+run, and the LEF of the hand-off gives them exactly. Lane column N spans
+x = 12.27 + 35.064 N to 47.33 + 35.064 N um. Pins are at least 0.192 um apart, and no
+signal pin is on M7 or above.
+
+.. list-table:: Signal pins by edge (positions in um, run R1)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Range in the script
+     - Placed in run R1
+   * - south
+     - M5
+     - ``s_laneN_clk``, ``s_laneN_rst_n``, ``s_laneN_data[47:0]``,
+       ``s_laneN_frame``, ``s_laneN_trim[9:0]``
+     - under lane column N
+     - x = 35.68 to 47.20 (lane 0), 70.81 to 82.33 (lane 1), 99.23 to 111.32
+       (lane 2), 117.47 to 128.99 (lane 3)
+   * - south
+     - M5
+     - ``core_clk``, ``core_rst_n``, ``s_tone_en``
+     - within 3 um of the middle, x = 102.19 to 108.19
+     - x = 102.300, 105.372, 105.180
+   * - north
+     - M5
+     - ``n_data`` slots k and k + 4 (bits 16k to 16k + 15 and 16k + 64 to 16k + 79)
+     - above lane column k
+     - x = 41.24 to 47.20 (k = 0), 76.38 to 82.33 (k = 1), 102.11 to 108.44
+       (k = 2), 117.47 to 123.42 (k = 3)
+   * - north
+     - M5
+     - ``n_valid``, ``n_frame``
+     - within 3 um of the middle
+     - x = 105.180, 105.372
+   * - west
+     - M4
+     - ``w_clk``, ``w_rst_n``, ``w_req``, ``w_write``, ``w_addr``, ``w_wdata``,
+       ``w_ack``, ``w_err``, ``w_rdata``
+     - whole edge
+     - y = 57.55 to 73.88
+   * - east
+     - M4
+     - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - north of the record stack, y = 114.19 to 129.49
+     - y = 114.20 to 120.54
+
+There are 497 signal pins: 247 south, 130 north, 86 west and 34 east. A pin shape
+is 0.024 um wide and 0.084 um deep into the block. We checked the LEF of run R1
+against its final database (layers, edges and counts of every pin) with a short
+OpenROAD query.
+
+Routing layers and the M7 bands
+-------------------------------
+
+The block routes signals on M2 to M7, and M8 and M9 carry only its supply. The top
+keeps a third of M7 for its sampling-clock and serializer routes in three vertical
+bands over the full height of the block, each a ninth of its width:
+
+.. list-table:: Reserved M7 bands (um)
+   :header-rows: 1
+
+   * - Band
+     - From x
+     - To x
+   * - 1
+     - 23.376
+     - 46.752
+   * - 2
+     - 93.504
+     - 116.880
+   * - 3
+     - 163.632
+     - 187.008
+
+The floorplan obstructs M7 in the bands for both routers and for the power grid.
+In run R1 no shape of the block lies in a band. Its own M7 outside the bands is
+43 supply straps (0.544 um wide, one pair every 5.844 um) and 105 signal segments on
+82 nets. The top must not route over the block on M1 to M6 or on M8 and M9, and on
+M7 it routes only in the bands.
 
 Clocks
 ------
@@ -14,165 +105,383 @@ Clocks
    :header-rows: 1
 
    * - Port
-     - Frequency
-     - Source at the top
-     - Relation
+     - ``func``: clock (SDC name, period)
+     - ``func``: driven by
+     - ``shift``
    * - ``core_clk``
-     - 1.0625 GHz
+     - ``core_clk``, 941.176 ps (1.0625 GHz)
      - the top's divide-by-8 of the 8.5 GHz sampling clock
-     - the reference of every core-side port
-   * - ``s_lane0_clk`` to ``s_lane3_clk``
-     - 531.25 MHz
-     - bank N, forwarded with its data
-     - asynchronous to core and to each other
+     - ``scan_clk``, 5 ns
+   * - ``s_laneN_clk``, N = 0 to 3
+     - ``laneN_clk``, 1882.352 ps (531.25 MHz)
+     - bank N, forwarded with its data and marker
+     - ``scan_clk``
    * - ``w_clk``
-     - 125 MHz
+     - ``cfg_clk``, 8 ns (125 MHz)
      - the register master's clock
-     - asynchronous
-   * - all six (``shift``)
-     - 200 MHz
-     - the scan clock
-     - one clock
+     - ``scan_clk``
 
-The block takes the divided core clock itself at ``core_clk``, never the sampling
-clock, and its core-side port timing counts from that pin's clock. Each lane clock
-must arrive on its own pin together with its lane's data and marker, as the bank
-launches them. Lanes may reach the block up to 1.5 lane periods apart, and their
-phase may drift during operation. The block realigns within that range.
+In ``func`` the six clocks are asynchronous to each other. Every crossing is inside
+the block and bounded there, so the top needs no relation between them. The lane
+clocks may reach the block up to 1.5 lane periods apart and drift during operation,
+and the block realigns within that range.
 
-The core tree has a mean insertion of 350 ps (within 25 ps) at SS and at most
-80 ps of skew. The top must balance the down-converter's capture clock against
-this insertion, because ``n_data``, ``n_valid`` and ``n_frame`` leave 425 ps after
-the block's mean register clock. The same holds for the banks, which capture the
-trims and ``s_tone_en`` 470 ps after it. Each lane tree has the same targets,
-counted from its own pin. The block's Liberty views carry these latencies, and the
-clock-tree report of the hand-off gives the measured figures.
+``core_clk`` must carry the divided clock itself. The block has no divider and no
+clock enable, so the top never brings it the sampling clock. Every core-side port
+(``n_data``, ``n_valid``, ``n_frame``, the trims and ``s_tone_en``) counts from
+``core_clk`` as it arrives at the block, so the top times the down-converter and the
+banks against the divided clock's phase at this boundary (in the top's SDC, the
+generated clock of the divider as it reaches the ``core_clk`` pin), together with
+the block's timing views.
+
+In ``shift`` the top drives all six clock ports from its scan clock at up to
+200 MHz. The shift SDC defines ``scan_clk`` on the six ports with one waveform, so
+its hold figures assume that the six pins see the same edge. The top must bring its
+scan clock to them with matched arrival. There is no clock mux inside the block.
+
+Each tree is built from its own pin to a mean insertion of 350 ps (within 25 ps) and
+at most 80 ps of skew at SS, and the top balances the down-converter and the banks
+against it. The insertion below counts from the clock pin, without the port's
+driving cell.
+
+.. list-table:: Clock trees, extracted parasitics (runs/clock_tree.rst, run R1)
+   :header-rows: 1
+
+   * - Tree
+     - Registers
+     - Insertion at SS (ps)
+     - Skew at SS (ps)
+     - Insertion at FF (ps)
+   * - ``core_clk``
+     - 8,067
+     - 342.9
+     - 45.1
+     - 204.7
+   * - ``lane0_clk`` to ``lane3_clk``
+     - 410 each
+     - 347.5 to 349.1
+     - 6.4 to 9.0
+     - 200.5 to 201.4
+   * - ``cfg_clk`` (reported only)
+     - 88
+     - 137.1
+     - 19.0
+     - 77.6
 
 Port budgets
 ------------
 
-All budgets count from the mean clock arrival at the block's port registers. The
-top must meet them at the slow corner, and hold at both corners.
+Port budgets count from the mean clock arrival at the block's port registers, at
+every corner. In run R1 that mean was 339.6 ps (SS) and 203.0 ps (FF) after the
+``core_clk`` pin edge, 344.4 to 346.0 ps (SS) and 199.2 to 200.2 ps (FF) after the
+lane clock pins, and 146.1 ps (SS) and 82.3 ps (FF) after ``w_clk``, as sign-off
+measures it with the input driver below. The top meets the maximum figures at SS
+and the minimum figures at SS and FF.
 
-.. list-table::
+.. list-table:: Port budgets in ``func`` (the functional SDC)
    :header-rows: 1
 
    * - Ports
      - Clock
-     - The top provides
+     - Input delay (ps)
+     - Output delay (ps)
    * - ``s_laneN_data``, ``s_laneN_frame``
-     - ``s_laneN_clk``
-     - arrival 150 ps at least and 750 ps at most after the lane clock
+     - ``laneN_clk``
+     - max 750, min 150
+     -
    * - ``s_laneN_trim``, ``s_tone_en``
      - ``core_clk``
-     - capture no earlier than 470 ps before the next core edge
+     -
+     - max 470, min 0
    * - ``n_data``, ``n_valid``, ``n_frame``
      - ``core_clk``
-     - capture no earlier than 425 ps before the next core edge
+     -
+     - max 425, min 0
    * - ``w_req``, ``w_write``, ``w_addr``, ``w_wdata``
-     - ``w_clk``
-     - arrival at most 3.2 ns after ``w_clk``
+     - ``cfg_clk``
+     - max 3200, min 0
+     -
    * - ``w_ack``, ``w_err``, ``w_rdata``
-     - ``w_clk``
-     - capture no earlier than 3.2 ns before the next ``w_clk`` edge
-   * - scan ports, and every port in ``shift``
-     - scan clock
-     - 40% of the period each way
+     - ``cfg_clk``
+     -
+     - max 3200, min 0
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - the clock of chain k (see Scan)
+     - max 40% of that period, min 0
+     - max 40% of that period, min 0
+   * - ``core_rst_n``, ``s_laneN_rst_n``, ``w_rst_n``
+     - own domain
+     - 0, no hold check
+     -
+   * - ``scan_en``, ``test_mode``
+     -
+     - held at 0 by case analysis
+     -
 
-Every input is assumed to be driven by ``BUFx2_ASAP7_75t_R`` and every output to
-see 5 fF. A stronger load needs a buffer at the top. ``s_laneN_trim`` and
-``s_tone_en`` are static for long periods but are timed as ordinary outputs.
+An output delay is the top's share of the next period: for ``n_data`` its wire and
+the down-converter's setup take at most 425 ps before the next ``core_clk`` edge at
+the block's port registers, and its hold is met against 0 ps. The reset ports are
+asynchronous. Inside the block each is bounded to 700 ps from the pin to its
+synchronizer and released for hold.
+
+In ``shift`` every data input, the reset ports and ``scan_en`` included, has an
+input delay of 2 ns (40% of the scan period, min 0), and every output an output
+delay of 2 ns (min 0), against ``scan_clk``. ``test_mode`` is held
+at 1 by case analysis.
+
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output sees 5 fF in
+sign-off. A weaker driver or a larger load needs a buffer at the top.
+``s_laneN_trim`` and ``s_tone_en`` change rarely, but they are timed as ordinary
+outputs.
 
 Resets
 ------
 
-Each domain has its own asynchronous active-low reset, synchronized inside. Each
-reset must be held for at least four cycles of its clock, with that clock running:
-four ``core_clk`` cycles for ``core_rst_n`` and four ``w_clk`` cycles for
-``w_rst_n``. A lane reset has no minimum width. Core sees it through the lane's
-own reset synchronizer, which holds it until two lane edges after the release,
-and a lane whose clock has stopped stays in reset for core until the clock runs
-again.
+Each domain has its own asynchronous, active-low reset port, taken through its own
+reset synchronizer, which asserts at once and releases on the second clock edge
+after the port rises. ``core_rst_n`` and ``w_rst_n`` must be held for at least four
+cycles of their clock, with the clock running. A lane reset has no minimum width.
+Any order of the resets works, because each domain's reset alone has a defined
+effect:
 
-Any order of release works, because the block specification defines what a reset
-of each domain alone does. At power-up we recommend:
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
 
-1. Assert every reset, and start ``core_clk``, ``w_clk`` and the lane clocks.
+   * - Reset
+     - What it clears
+     - What the rest of the block and the top see
+   * - ``core_rst_n``
+     - alignment, calibration and estimators, every register, both coefficient sets,
+       pending swaps, the table half select and ``inl_enable``. The INL macros keep
+       their contents.
+     - ``n_valid`` and ``s_tone_en`` fall on the first core edge, and every
+       ``s_laneN_trim`` goes to 0 on the same edge. The lanes go on writing. After
+       the release the lanes are aligned again and ``n_valid`` rises. A register
+       access issued meanwhile waits and completes after the release.
+   * - ``s_laneN_rst_n``
+     - lane N's writes and its write pointer
+     - Core sees the reset two core edges after the lane's synchronizer, drops
+       ``n_valid`` for every lane (eight core cycles later at the pin, once the
+       words already in the correction pipeline have left), sets ``STATUS[8+N]``
+       and ``EVENTS[N]``, and searches again after the release. Coefficients, trims
+       and registers are kept, and register access goes on. A capture in progress
+       restarts, and a pending swap waits for the first frame boundary after the
+       lanes are aligned again.
+   * - ``w_rst_n``
+     - the cfg half of the register port
+     - ``w_ack`` and ``w_err`` are low and requests are ignored. An access that the
+       cfg half had already taken completes in core, and its acknowledge is
+       discarded. The data path is not affected.
+
+With the lane clock stopped, core sees the lane in reset until the clock runs
+again. At power-up we recommend:
+
+1. Assert every reset and start ``core_clk``, ``w_clk`` and the lane clocks.
 2. Release ``w_rst_n`` and ``core_rst_n`` once their clocks are stable.
 3. Release each ``s_laneN_rst_n`` once its bank runs and sends frame markers.
 4. Program ``CTRL`` (``frame_log2`` first) and wait for ``STATUS[0]`` (aligned).
-5. Write ``PHASE_INC``, ``SETTLE`` and ``TRIM_SCALE``, start the calibration, and
+5. Write ``PHASE_INC``, ``SETTLE`` and ``TRIM_SCALE``, start the calibration and
    wait for ``STATUS[2]``.
 6. Load the INL tables, swap them in, and set ``inl_enable`` and ``bg_enable``.
 
-A register access issued during a core reset waits and completes after it. A
-reset of one lane alone drops ``n_valid`` until all lanes are realigned, and the
-down-converter must ignore ``n_data`` while ``n_valid`` is low.
-
-Test
-----
-
-``scan_en`` and ``test_mode`` are 0 in functional operation. In ``shift`` the top
-drives all six clock ports from its scan clock at up to 200 MHz and holds
-``test_mode`` at 1. ``scan_en`` is timed in ``shift`` with 40% of the scan period
-after the mean clock arrival, for the shift and for the capture cycles alike. In ``test_mode`` the reset synchronizers are
-bypassed, so every reset port then acts directly on its domain.
-
-There are 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``: chains 0 to 3 hold
-the lanes, chain 4 the cfg domain, and chains 5 to 15 the core. The chain list of
-the hand-off gives each chain's length and its polarity, because the ASAP7 scan
-flop has only an inverted output.
-
-Physical
---------
-
-The block is a 210.384 x 131.490 um rectangle (1.6:1) with its long edges north
-and south, fixed at RTL freeze from the routed first pass so that the routed
-design fills 52% of its core. The LEF gives it exactly.
-
-* Pins: north and south on M5, west and east on M4, none on M7.
-  ``s_laneN_*`` sit under lane column N, with lane 0 at the west, and ``n_data`` is
-  grouped above the same columns (slots N and N + 4 above lane N). ``core_clk``,
-  ``core_rst_n`` and ``s_tone_en`` are in the middle of the south edge, and
-  ``n_valid`` and ``n_frame`` in the middle of the north edge. The register
-  port is on the west edge and the scan ports on the east edge.
-* The block routes signals on M2 to M7. It leaves M7 free in three vertical bands,
-  each a ninth of the block's width, starting at 1/9, 4/9 and 7/9 of the width
-  (x = 23.38 to 46.75, 93.50 to 116.88 and 163.63 to 187.01 um).
-  These bands are the top's third of M7 for sampling-clock and serializer routes.
-  The LEF obstructs M1 to M7 everywhere else.
-* M8 and M9 carry power. The block's supply pins (VDD and VSS) are its M9 straps
-  (1.6 um wide, one of each every 10.8 um), and the top joins them from its own
-  grid on M9 and above. The top must not route signals over the block on M8 or M9.
+The down-converter must ignore ``n_data`` while ``n_valid`` is low.
 
 Power and IR drop
 -----------------
 
-The block is signed off against the specification's static limit of 2% per rail,
-measured from its M9 supply pins to its cells, with 3 mW per record macro and 4 mW
-per table macro added to the macros' own power and the bench's sustained workload
-(134.4 mW in all). Run R1 read 1.24% on VDD and 1.54% on VSS (8.7 and 10.8 mV),
-both at a clock buffer under the second M7 band. The drops of the two levels add,
-so where the chip's 2% also covers the path from the bumps to the block's pins,
-the top has 0.46% left on VSS. The block's grid was first planned for a 0.5% share,
-which this design does not meet: the table macros alone draw 79 mW through 8.36 um
-wide M4 supply bars. A tighter share needs a denser M6 and M7 grid inside the
-bands, which the top reserves.
+The supply pins are the block's M9 straps, 1.6 um wide and 128.808 um long
+(y = 1.341 to 130.149 um), one of each net every 10.8 um:
 
-What the top must provide
--------------------------
+.. list-table:: Supply pins on M9 (run R1)
+   :header-rows: 1
 
-* ``core_clk`` from the divide-by-8 of the sampling clock, balanced against the
-  block's 350 ps core insertion together with the down-converter.
-* Each lane's clock, data and marker from its bank, within 1.5 lane periods of
-  the others, and each lane reset.
-* ``core_rst_n`` and ``w_rst_n``, asynchronous, with the widths above.
-* A register master on ``w_clk`` that follows the four-phase handshake and resets
-  its side of it with ``w_rst_n``.
-* Drivers no weaker than ``BUFx2_ASAP7_75t_R`` on inputs, and no more than 5 fF on
-  outputs without a buffer.
-* The three M7 bands for its own routes, no signal routes over the block on M8 or
-  M9, and a supply grid that meets the block's M9 pins with at most the drop left
-  over from the chip's budget (0.46% if the chip holds 2% from the bumps).
-* The scan clock on all six clock ports in ``shift``, and ``scan_en`` and
-  ``test_mode`` tied to 0 in functional operation.
+   * - Net
+     - Straps
+     - Left edge of each strap (um)
+   * - ``VDD``
+     - 19
+     - x = 5.75 + 10.8 n, n = 0 to 18
+   * - ``VSS``
+     - 20
+     - x = 2.55 + 10.8 n, n = 0 to 19
+
+Below M9 the block has its own M8 mesh (1.6 um every 10.8 um), M7 straps outside
+the bands, M6 and M5 straps, and the M1 and M2 rails. The top joins all 39 straps,
+with M9 straps in line with them or from Pad through V9.
+
+The specification's static limit is 2% a rail (14 mV at the typical 0.7 V), and the
+block's grid is designed for the whole of it, measured from its M9 pins to its
+cells (block specification, Power grid). Sign-off holds every M9 pin shape at the
+rail voltage (ideal supplies), at TT, with the bench's sustained workload and the
+specification's 3 mW per record and 4 mW per table added to the macros' own power.
+
+.. list-table:: Static IR drop (run R1, estimate: typical-only macro power)
+   :header-rows: 1
+
+   * - Figure
+     - ``VDD``
+     - ``VSS``
+   * - block power, workload at TT
+     - 134.4 mW (102.7 mW in the 12 macros)
+     - same
+   * - worst drop from the M9 pins
+     - 8.65 mV, 1.24%
+     - 10.8 mV, 1.54%
+   * - share of the 2% limit used by the block
+     - 62%
+     - 77%
+   * - left to the top if the chip holds 2% from the bumps
+     - 0.76% (5.3 mV)
+     - 0.46% (3.2 mV)
+
+The worst points are at a core clock buffer under band 2 (x = 113.9, y = 88.6 um),
+where M6 carries the current about 23 um sideways. The drops of the two levels add,
+and the block's figures assume that every point of each M9 strap is at the rail.
+The top's grid must therefore hold each strap, along its whole length, within what
+the chip's limit leaves after the block's figure, while it delivers about 192 mA a
+rail (134.4 mW at 0.7 V, run R1). Most of the current goes to the tables (two at the
+west edge of each lane column) and to the record stack at the east edge.
+
+Scan
+----
+
+There are 16 chains, stitched by placement. Chain k runs from ``scan_in[k]`` to
+``scan_out[k]``, and no chain crosses a clock domain. The core chains take the core
+flops in eleven groups of near-equal size, chain 5 the westmost and chain 15 the
+easternmost. The 12 flops of the
+reset synchronizers are on no chain, because they keep their asynchronous clear.
+The ASAP7 scan flop has only an inverted output, so every flop inverts: a chain of
+odd length delivers the complement of what was shifted in.
+
+.. list-table:: Scan chains (scan_chains.txt, run R1)
+   :header-rows: 1
+
+   * - Chain
+     - Domain (clock port in ``func``)
+     - Length
+     - Data at ``scan_out``
+   * - 0 to 3
+     - lane N (``s_laneN_clk``)
+     - 408 each
+     - true
+   * - 4
+     - cfg (``w_clk``)
+     - 86
+     - true
+   * - 5, 6, 8 to 12, 14, 15
+     - core (``core_clk``)
+     - 733 each
+     - inverted
+   * - 7, 13
+     - core (``core_clk``)
+     - 734 each
+     - true
+
+That is 9,783 flops in all. ``scan_en`` and ``test_mode`` are 0 in functional
+operation. For test the top holds ``test_mode`` at 1, which bypasses every reset
+synchronizer so that each reset port acts directly on its domain. ``scan_en`` is
+high to shift and low to capture, and both are timed in ``shift``. ``make scan-sim`` shifts through all 16
+chains on the final netlist, and in run R1 every chain passed.
+
+Hand-off files
+--------------
+
+The routed database is the hand-off of record, and the other views are written
+from it. ``make handoff`` builds every file below, and each also has the target
+named in its row. Files are in build/flow unless the row names another folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Target
+     - Contents
+     - In run R1
+   * - ``final.odb``
+     - ``final``
+     - routed database, the hand-off of record
+     - yes
+   * - ``final.gds``
+     - ``gds``
+     - layout, with the SRAM cells empty, because the kit has no layout for them
+     - yes
+   * - ``kcal.lef``
+     - ``lef``
+     - abstract: size, pins, M1 to M6 and M8 obstructed whole, M9 obstructed
+       except one spacing round the supply pins, and M7 obstructed only over the
+       bounding box of the block's own M7 shapes between two bands, so the bands
+       stay free. The layout check passes it against the bands of the database
+     - no: R1's abstract obstructs M1 to M9 over the whole block, bands included
+   * - ``final.v``, ``final_pg.v``
+     - ``final``
+     - netlist without and with the supply connections
+     - yes
+   * - ``kcal_slow.lib``, ``kcal_fast.lib``, ``kcal_typ.lib``
+     - ``views``
+     - timing model at SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.7 V, 25 C),
+       from the functional SDC without its driving cells, kept only once every port
+       has its arcs
+     - SS and FF only, both on ``final.spef``
+   * - ``final_ss.spef``, ``final_ff.spef``
+     - ``extract``
+     - parasitics a corner. The kit has one extraction model, so both carry the
+       same values, and the TT view reads the SS file
+     - yes
+   * - handoff/``kcal_func.sdc``, handoff/``kcal_shift.sdc``
+     - ``sdc``
+     - SDC a mode that stands alone, with every budget of constraints/ written out
+       as a number and no ``source`` line, read back on ``final.v`` in a fresh
+       OpenSTA session
+     - no (constraints/ holds the SDC that sign-off reads)
+   * - ``scan_chains.txt``
+     - ``place``
+     - every chain's flops in order from ``scan_in``, with its domain and length
+     - yes
+   * - build/checks: ``crossings_ss.rst``, ``crossings_ff.rst``, ``clock_tree.rst``
+     - ``checks``
+     - crossing table at SS and FF, clock-tree report
+     - yes, copied to runs/
+
+``make handoff-cases`` shows that the LEF, view and SDC checks each fail on a bad
+input. Timing through the macros in the views rests on their typical-only Liberty
+with a 10% derate, so it is an estimate at every corner.
+
+What is open
+------------
+
+The block is not signed off. Run R1 ended SIGNOFF OPEN with 25 checks passed and
+three open:
+
+.. list-table:: Open in run R1
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - hold
+     - -2.9 ps at FF in ``func`` and ``shift``, at one scan path
+       (``g_slot[2].u_slot_correct.sum_s6[9]`` to
+       ``u_sequencer.u_row_gen.cell_x[9]`` SI), and one more path in ``shift``
+     - the ECO round that buffers them left clock nets open in run R2
+       (runs/eco_1.rst), so it only reports
+   * - slew
+     - one pin at 329 ps against 320 ps at SS (``place4985/A``)
+     - a branch of the table write-half select's buffer tree, 35 um of wire to the
+       slot 6 mask pins
+   * - ``rtl``
+     - 44 RTL and 51 netlist registers unpaired
+     - synthesis re-encoded the fit unit's mode register and the CORDIC angle
+       steps and dropped constant bits of the slot multipliers' sums
+
+signoff/pending is empty at this commit. Its three rows were removed together with
+the flow changes meant to close them (synthesis keeps the state machines and ROM
+registers as written, the constant sum bits are listed for the ``rtl`` check, and
+slew, setup and hold are repaired once more on the global routes). The next full
+run will show whether they close, and until then the three items above stand.
+
+Also open for the top:
+
+* The TT view, the stand-alone SDC and a LEF that leaves the bands free were not
+  part of run R1, and no full run has built them yet.
+* Every figure through the SRAM macros is an estimate until the macros have views
+  at SS and FF.

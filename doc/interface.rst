@@ -132,18 +132,16 @@ the ``SOLVER_CELLS`` register.
    * - ``scan_in``
      - in
      - 16
-     - scan
-     - chain inputs
+     - chain k's
+     - chain inputs (chains 0 to 3 lanes 0 to 3, chain 4 cfg, 5 to 15 core)
    * - ``scan_out``
      - out
      - 16
-     - scan
+     - chain k's
      - chain outputs (tied low in RTL, connected when chains are stitched)
 
-Port timing in ``func``: lane inputs arrive between 150 and 750 ps after their lane
-clock, trims and ``s_tone_en`` have 470 ps of output delay, the north outputs
-425 ps, and the register port 3.2 ns each way. ``scan_en`` and ``test_mode`` are 0
-in functional operation.
+``scan_en`` and ``test_mode`` are 0 in functional operation. Port timing by mode is
+given in the integration notes (Clocks, Port budgets).
 
 Number formats
 --------------
@@ -319,9 +317,10 @@ too. Registers marked "param" reset to the build's value.
      - ``STATUS``
      - RO
      - n/a
-     - [0] aligned, [1] ``cal_busy``, [2] ``cal_done``, [3] coefficient swap
-       pending and shadow set locked, [4] table swap pending, [5] active table half, [11:8] lane N reset
-       seen by core now
+     - [0] aligned (deskew presents valid samples, eight cycles ahead of
+       ``n_valid``), [1] ``cal_busy``, [2] ``cal_done``, [3] coefficient swap
+       pending and shadow set locked, [4] table swap pending or its write hold,
+       [5] active table half, [11:8] lane N reset seen by core now
    * - 0x0004
      - ``EVENTS``
      - W1C
@@ -363,8 +362,9 @@ too. Registers marked "param" reset to the build's value.
      - ``SOLVE_CYCLES``
      - RO
      - 0
-     - [31:0] solve cycles of the last calibration (block specification,
-       Calibration), counting while a calibration runs
+     - [31:0] solve cycles (block specification, Calibration), cleared when the
+       solver starts on lane 0's first row, counting until the calibration write
+       is raised, then held
    * - 0x000C
      - ``SOLVER_CELLS``
      - RO
@@ -445,11 +445,18 @@ too. Registers marked "param" reset to the build's value.
 ``STATUS`` and ``FILL`` have no reset value of their own. They show state that
 reset clears, and ``FILL`` reads 0 until the first release.
 
-``EVENTS[N]`` is set when core sees lane N's reset rise. A lane that is already in
-reset when core leaves its own reset sets no event, so a common power-up leaves
-``EVENTS`` at 0. ``EVENTS[7:4]`` and ``EVENTS[8]`` are set by the checks and the
-hold timeout described in the block specification (Elastic buffers and deskew),
-and ``EVENTS[9]`` by a ``cal_start`` written while ``STATUS[1]`` is 1.
+``EVENTS[N]`` is set on the core edge after core first sees lane N's reset. A lane
+that is already in reset when core leaves its own reset sets no event, so a common
+power-up leaves ``EVENTS[3:0]`` at 0. ``EVENTS[7:4]`` and ``EVENTS[8]`` are set by
+the checks and the hold timeout described in the block specification (Elastic
+buffers and deskew), and ``EVENTS[8]`` can already be set by the first search after
+power-up. ``EVENTS[9]`` is set by a ``cal_start`` that lands while ``STATUS[1]`` is 1.
+
+``CAL_OFFSET`` and ``CAL_AMPLITUDE`` of a lane are written as that lane's fit ends,
+and ``CAL_GAIN`` and ``CAL_PHASE`` of all lanes in the final step, so during a
+calibration these registers hold a mix of the old and the new results. They are
+complete once ``STATUS[2]`` is 1. ``EST_CORR`` of a block end is written one core
+cycle after ``EST_MEAN`` and ``EST_MAG``.
 
 Access results
 ~~~~~~~~~~~~~~
@@ -461,10 +468,22 @@ Access results
      - ``w_err``
      - ``w_rdata``
      - Effect
-   * - read or write of a mapped register
+   * - read of a mapped register
      - 0
-     - register value (reads)
+     - register value
+     - none (a read never clears ``EVENTS``)
+   * - write of a RW register, ``COMMAND`` or ``EVENTS``
+     - 0
+     - 0
      - as the map says
+   * - ``COMMAND`` write with [0] set while ``STATUS[1]`` is 1
+     - 0
+     - 0
+     - ``cal_start`` ignored, ``EVENTS[9]`` set, the other bits act
+   * - write to an INL table address
+     - 0
+     - 0
+     - acknowledged once the write port takes it (see Where requests meet)
    * - read or write of an unmapped address
      - 1
      - 0
@@ -496,12 +515,17 @@ master drops ``w_req``. ``w_ack`` falls on the first ``w_clk`` edge that samples
 ``w_req`` low, and the master may raise the next request once it has seen
 ``w_ack`` low. The block takes that request only once it sees the core side of
 the last one finished, so it can wait a cycle or two. ``w_ack`` never rises
-without a request, and the data with it always belongs to that request.
+without a request, and the data with it always belongs to that request. A master
+that drops ``w_req`` before ``w_ack`` breaks the handshake: the access is still
+performed, and ``w_ack`` then pulses for one ``w_clk`` cycle.
 
-A register access takes about three ``w_clk`` cycles plus two or three core
-cycles from ``w_req`` to ``w_ack``. Register writes and ``COMMAND`` pulses take
-effect in the third core cycle after core sees the request, on the same edge as
-the core acknowledge rises. A table write that meets a pending table swap, and any
+The ``w_clk`` edge that first samples ``w_req`` high, with the cfg half idle, takes
+the request. Core sees it two core edges later (edge e). The access starts on edge
+e + 1, a read samples its register in the cycle after that edge, and a register
+write or ``COMMAND`` pulse takes effect on edge e + 3, on which the core
+acknowledge rises. ``w_ack`` rises on the third ``w_clk`` edge after the take (one
+more when a synchronizer resolves late). Back-to-back accesses therefore take about six
+``w_clk`` cycles each. A table write that meets a pending table swap, and any
 access during a core reset, take longer, as below. ``w_err`` resets to 0, and
 ``w_rdata`` is unknown until the first access completes.
 
@@ -528,16 +552,17 @@ Swaps and table writes
        frame's first samples enter ``slot_correct``, eight cycles before the
        output word with ``n_frame``.
    * - a shadow write and a pending coefficient swap
-     - The shadow set is locked from the cycle after a swap request is
-       registered until the cycle after the boundary, when the commit token has
-       passed the last stage that copies a coefficient. ``STATUS[3]`` reads 1
-       for exactly that time. A host write to a ``SHADOW_*`` register that lands
-       in it completes with ``w_err`` = 1 and no effect. An estimator block end in
-       it is dropped whole, for all lanes, and makes no swap request. The
-       calibration write waits until the lock ends, then writes all four lanes
-       and requests the swap in the same cycle, so a calibration result is never
-       lost. A shadow write in the cycle of a request, before the lock, belongs
-       to the commit of that request.
+     - The shadow set is locked from the cycle after the request cycle (for a
+       host ``coef_swap``, from edge e + 4 of its access) until the cycle after
+       the boundary, when the commit token has passed the last stage that copies
+       a coefficient. ``STATUS[3]`` reads 1 for exactly that time. A host write
+       to a ``SHADOW_*`` register that lands in it completes with ``w_err`` = 1
+       and no effect. An estimator block end in it is dropped whole, for all
+       lanes, and makes no swap request. The calibration write waits until the
+       lock ends, then writes all four lanes and requests the swap in the same
+       cycle, so the lock never costs a calibration result. A shadow write in the
+       cycle of a request, before the lock, belongs to the commit of that
+       request.
    * - a coefficient swap and INL table writes
      - Independent. A coefficient commit never changes the table half select,
        and a table write never changes a coefficient.
@@ -549,11 +574,20 @@ Swaps and table writes
        the write port is idle, and otherwise waits for the next one.
    * - a table write while a table swap is pending
      - The write is held (its ``w_ack`` is delayed) until two cycles after the
-       flip, and then lands in the new shadow half. ``STATUS[4]`` stays 1 for
-       those two cycles, and ``STATUS[5]`` changes on the edge after the
-       boundary cycle.
+       flip, and then lands in the new shadow half. ``STATUS[5]`` changes on the
+       edge that ends the boundary cycle, ``STATUS[4]`` stays 1 for the two
+       cycles after it, and the write port takes the write in the third.
    * - a second table swap while one is pending
-     - Merged into the pending one: the half select flips once.
+     - Before the boundary cycle of the first, it merges: the half select flips
+       once. In the boundary cycle or in the two cycles after it (``STATUS[4]``
+       still 1), it is a new swap and flips the half again at the next boundary.
+   * - a swap pending while no frame boundary comes (a lane in reset, a search
+       after ``realign``, a timeout or a flag)
+     - The swap waits for the first boundary after the lanes flow again. Until
+       then a coefficient swap keeps the shadow set locked, and a table swap
+       holds every table write and its ``w_ack``. A core reset clears both
+       swaps, and a held table write is then performed again after the reset
+       (see Resets and accesses).
    * - ``COMMAND`` with several bits set
      - All the pulses leave in the same cycle, and each acts as it would alone.
 
@@ -567,7 +601,8 @@ Shadow writes
 Writes to one lane's shadow set that land in one cycle are resolved per lane.
 When the host writes any field of lane L, a calibration or estimator write to lane
 L in that cycle is dropped whole, all three fields, and a calibration write drops
-an estimator write in the same way. Writes in different cycles leave the last
+an estimator write in the same way. The dropped calibration values of lane L stay
+readable in ``CAL_*``, and the calibration's swap request is still made. Writes in different cycles leave the last
 one. An estimator writes its lane's whole set at each block end with
 ``bg_enable`` set, so a host that loads shadow values should clear ``bg_enable``
 first, wait for ``STATUS[3]`` to read 0, and then check ``w_err`` of each write.
@@ -579,10 +614,11 @@ Calibration
 
 ``cal_start`` while a calibration runs is ignored and sets ``EVENTS[9]``. The
 running calibration is not disturbed. ``cal_done`` stays high from the end of a
-calibration until the next accepted ``cal_start`` or a core reset, and rises on
-the second edge after the edge that writes the calibration results. The calibration ends with that write and its
-coefficient swap request, which merges with any other request before the same
-boundary.
+calibration until the next accepted ``cal_start`` or a core reset. It rises on the
+edge after the one that writes the shadow set, which is two edges after
+``SOLVE_CYCLES`` stops when the lock does not hold the write. The calibration ends
+with that write and its coefficient swap request, which merges with any other
+request before the same boundary.
 
 A cycle without valid samples during a capture (``realign``, a lane reset, an
 underflow, or a flag with ``auto_realign`` set) restarts the capture. It begins
@@ -594,11 +630,62 @@ Control bits
 
 A write of ``inl_enable`` reaches every slot in the same cycle and is sampled with
 the samples entering ``slot_correct``, so the output word where the INL term starts
-or stops is the same for all eight slots. It is not tied to a frame boundary. ``frame_log2`` should be written only while the lanes are
-reset or followed by ``realign``, because the marker checks use it at once.
+or stops is the same for all eight slots. It is not tied to a frame boundary.
+``frame_log2`` should be written only while the lanes are reset or followed by
+``realign``, because the marker checks use it at once.
 
 A W1C write to ``EVENTS`` and an event on the same bit in the same cycle leave the
 bit set.
+
+Register writes that meet a running unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write
+     - Taken by the unit
+     - Outcome of a write while the unit runs
+   * - ``CTRL.block_log2``
+     - as each estimator block starts
+     - applies from the next block
+   * - ``CTRL.bg_enable``, ``BG_STEP``, ``BG_DEAD``
+     - at each block end's decision, within three cycles after ``EST_CORR`` is
+       written
+     - each decision uses the values it meets there
+   * - ``SETTLE``
+     - at the accepted ``cal_start``
+     - applies from the next calibration
+   * - ``PHASE_INC``
+     - on every row of the solve
+     - changes the rows of the running calibration, whose results are then
+       wrong. Write it only while ``STATUS[1]`` is 0.
+   * - ``TRIM_SCALE``
+     - in the final step of the fit
+     - the running calibration uses the value it meets there. Write it only
+       while ``STATUS[1]`` is 0.
+
+Reads of registers being updated
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read samples every field of one register in one core cycle, the cycle after edge
+e + 1 of its access (see Handshake). An update on that edge or before shows, and a
+later one does not. The host cannot place its request on a core edge, so for it the
+order of a read and an update in the same few cycles is free, and the testbench
+must accept the old or the new value.
+
+* ``STATUS``, ``CTRL`` and ``FILL`` are read whole, so their fields always belong to
+  one cycle.
+* ``EST_MEAN``, ``EST_MAG`` and ``EST_CORR`` of a lane are three accesses, so a block
+  end can fall between them and the three can come from two blocks.
+* ``ACTIVE_*`` of a lane change together on the commit edge, but three reads can
+  straddle a commit in the same way.
+* ``CAL_*`` are complete only once ``STATUS[2]`` is 1 (see Register map), and
+  ``SOLVE_CYCLES`` read while counting gives the count of its sample cycle.
+* A register write takes effect before its ``w_ack``, so a read issued after it
+  always returns the written value (with the clamping of ``CTRL``).
+* An event that sets a bit of ``EVENTS`` after the read that returned it 0 stays
+  set, because a W1C write clears only the bits written 1.
 
 Resets and accesses
 -------------------
@@ -619,14 +706,18 @@ Resets and accesses
        normally against the reset values.
    * - ``w_rst_n``
      - ``w_ack`` is low and requests are ignored. An access that core has
-       already taken completes in core, and its acknowledge is discarded.
+       already taken completes in core, and its acknowledge is discarded. A write
+       that the reset cuts takes effect if a ``w_clk`` edge took it before the
+       reset and core was free to start it, and otherwise not, so the testbench
+       accepts the old or the new value.
      - The request is forwarded once the cfg half's reset synchronizer has
        released (two ``w_clk`` edges) and the old acknowledge has dropped, and
        completes normally.
    * - ``s_laneN_rst_n``
      - Normal. ``STATUS[8+N]`` reads 1 from the second core edge after the port
-       falls, and ``EVENTS[N]`` is set. ``STATUS[0]`` and ``n_valid`` are 0 from
-       the first core edge that sees the reset.
+       falls. ``EVENTS[N]`` is set and ``STATUS[0]`` falls on the next core edge,
+       and ``n_valid`` falls eight core edges after ``STATUS[0]``, once the words
+       already in the correction pipeline have left.
      - Normal. ``STATUS[8+N]`` reads 0 from the second core edge after the
        lane's synchronizer releases, which is on the second lane edge after the
        port rises. ``STATUS[0]`` stays 0 until the lanes are aligned again,

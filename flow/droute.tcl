@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $out/6_groute.odb
+read_db $out/6_1_groute_shift.odb
 set reports_dir $reports/route
 file mkdir $reports_dir
 

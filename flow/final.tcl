@@ -8,12 +8,11 @@ read_sdc $::env(SDC_FUNC)
 
 # HAND-OFF
 # Extraction drops the router's patches from the database in memory, so the
-# database, DEF, netlists and LEF are written first.
+# database, DEF and netlists are written first.
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog $out/final.v
 write_verilog -include_pwr_gnd $out/final_pg.v
-write_abstract_lef -bloat_occupied_layers $out/kcal.lef
 
 # EXTRACTION
 # The kit has one set of extraction rules, so both corners read the same

@@ -27,8 +27,13 @@ global_route -congestion_iterations 50 \
 # 3 ps under it once extracted. Slew, setup and hold are therefore repaired
 # once more on the global routes, hold with a margin for that difference, and
 # the changed nets are routed again.
+# The port budgets count from the register nearest the mean clock arrival,
+# which is chosen when the SDC is read, so the SDC is read again on the
+# routed trees (run R3 read it only before any parasitics, see the shift
+# route stage).
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG* DHLx* DLLx*}
 estimate_parasitics -global_routing
+read_sdc $::env(SDC_FUNC)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_design -slew_margin 10 -cap_margin 10

@@ -121,6 +121,9 @@ checks-cases: $(ROUTED_ODB) $(UNROUTED_ODB)
 	@grep -q "FAIL: M7 shape of layout_checks_band_net" $(CASES_DIR)/layout_slvt.log || { echo "signal in an M7 band not caught"; exit 1; }
 	@grep -q "FAIL: signal layout_checks_m8_net has a shape on M8" $(CASES_DIR)/layout_slvt.log || { echo "signal on M8 not caught"; exit 1; }
 	$(call must_fail,$(firstword $(OPENROAD)) -python -no_init scripts/layout_checks.py $(ROUTED_ODB) $(LAYOUT_FLAGS) --util-target 60,layout_utilization,FAIL: utilization)
+	BAD_IN=$(ROUTED_ODB) BAD_OUT=$(CASES_DIR)/kcal_bloated.lef $(CHECKS_OPENROAD) tests/cases/lef_bloated.tcl \
+	  > $(CASES_DIR)/lef_bloated_write.log 2>&1 || { tail -5 $(CASES_DIR)/lef_bloated_write.log; exit 1; }
+	$(call must_fail,$(firstword $(OPENROAD)) -python -no_init scripts/layout_checks.py $(ROUTED_ODB) --lef $(CASES_DIR)/kcal_bloated.lef,lef_bloated,FAIL: M7 OBS rectangle .* lies in the bands)
 	rm -rf $(CASES_DIR)/reset_xcheck
 	mkdir -p $(CASES_DIR)/reset_xcheck
 	cp -r rtl $(CASES_DIR)/reset_xcheck/
