@@ -13,6 +13,7 @@ SPEF_SS ?= $(FLOW_DIR)/final_ss.spef
 SPEF_FF ?= $(FLOW_DIR)/final_ff.spef
 include scripts/checks.mk
 include scripts/scan.mk
+include scripts/latency.mk
 
 # SIGNOFF
 ci-signoff:

@@ -24,3 +24,7 @@ N1,eco,3,,,-8.9,0,stopped: 861 router violations after 2 iterations,,,,35,2026-1
 R1,signoff,3,2.3,0.0,-2.9,0,0,13791,52.0,0,180,2026-12-23,68d896a with 03d0eee and 75bfc00,signoff_2
 R2,eco,3,,,,0,stopped: DRT-0206 after the shift round (3 times),,,,60,2026-12-23,f85bd01 to 5aa7771,eco_1
 R2,signoff,3,-6.7,-0.019,-2.3,0,lvs: 7 clock nets open,,52.0,0,30,2026-12-23,106c033,signoff_2
+S1,synth,3,,,,,,,,,2,2026-12-23,97641ce,signoff_3
+G1,groute,3,9.2,0.0,8.1,0,,13919,52,0,6,2026-12-23,97641ce on R1's placed database,signoff_3
+R3,signoff,3,15.9,0.0,-19.2,0,0,13735,51.8,0,128,2026-12-23,97641ce,signoff_3
+G2,groute shift,3,,,7.5,0,,13886,52,0,5,2026-12-23,78f345a on R3's global-routed database,signoff_3

@@ -245,6 +245,9 @@ module kcal_tb;
   int     latency_own_max = -1;
   int     latency_samples = 0;
   int     latency_first = 0;
+  int     latency_lane [4];          // first frame, from the arrival, -1 when the lane's word is not in it
+  int     latency_lane_own [4];      // first frame, from the lane's own pins
+  real    latency_lane_phase [4];    // lane edge after the last core edge, ns
 
   // REPORTING
 
@@ -749,7 +752,14 @@ module kcal_tb;
     end
     shared = int'(launch - arrival);
     // the first frame after alignment gives the power-up latency, drift may move later frames by one cycle
-    if (latency_samples == 0) latency_first = shared;
+    if (latency_samples == 0) begin
+      latency_first = shared;
+      for (int l = 0; l < 4; l++) begin
+        latency_lane[l] = lane_carries(l, word) ? shared : -1;
+        latency_lane_own[l] = int'(launch - hist_cycle[l][int'(word % HIST)]);
+        latency_lane_phase[l] = hist_edge_gap[l][int'(word % HIST)];
+      end
+    end
     else if (shared > latency_first + 1 || shared < latency_first - 1) begin
       fail($sformatf("latency moved from %0d to %0d core cycles within one alignment", latency_first, shared));
     end
@@ -762,6 +772,21 @@ module kcal_tb;
     end
     latency_samples++;
   endtask
+
+  // The output word on the pins holds samples 0 and 1 of the lane's word, corrected by the current set.
+  function automatic bit lane_carries(input int lane, input longint word);
+    int x;
+    bit ok;
+    for (int j = 0; j < 2; j++) begin
+      x = lane_sample(lane, word, j, ok);
+      if (!ok) return 1'b0;
+      if (set_inl[set_current] && !table_ready(set_half[set_current], lane + 4 * j, x)) return 1'b0;
+      if (sext16(n_data[16 * (lane + 4 * j) +: 16]) != correct(x, set_offset[set_current][lane], set_gain[set_current][lane],
+                                                           set_inl[set_current], table_for(set_half[set_current], lane + 4 * j, x)))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
 
   // Fill one buffered output word with its raw samples.
   task automatic buffer_word(input int index, input logic [127:0] data, input longint out_idx);
@@ -1232,6 +1257,13 @@ module kcal_tb;
     low = lane_delay[0];
     for (int l = 1; l < 4; l++) if (lane_delay[l] < low) low = lane_delay[l];
     for (int l = 0; l < 4; l++) lane_delay[l] = lane_delay[l] - low + 2.0;
+    // The lanes restart on a core edge, so the latency run also draws the
+    // common phase, over one lane period, to place the earliest lane anywhere
+    // against core.
+    if (latency_enable) begin
+      low = real'($urandom_range(100000)) / 100000.0 * lane_period;
+      for (int l = 0; l < 4; l++) lane_delay[l] = lane_delay[l] + low;
+    end
   endtask
 
   task automatic restart_lanes();
@@ -1519,6 +1551,11 @@ module kcal_tb;
       $display("power-up %0d: lane delays %0.3f %0.3f %0.3f %0.3f ns, latency %0d at alignment, %0d..%0d while drifting", p,
                lane_delay[0], lane_delay[1], lane_delay[2], lane_delay[3], latency_first, latency_min, latency_max);
       if (latency_samples == 0) fail($sformatf("power-up %0d: no frame latency measured", p));
+      else for (int l = 0; l < 4; l++) begin
+        $display("power-up %0d lane %0d: edge %0.3f ns after core_clk, latency %0d from the arrival, %0d from its own pins",
+                 p, l, latency_lane_phase[l], latency_lane[l], latency_lane_own[l]);
+        if (latency_lane[l] < 0) fail($sformatf("power-up %0d: lane %0d word is not in the frame's first output word", p, l));
+      end
     end
     latency_min = 1000;
     latency_max = -1;
