@@ -7,7 +7,8 @@ and one pin of the table write-half select's buffer tree had 329 ps of slew
 against 320 ps. Two trials on R1's data found the causes before a new full run,
 and run R3 then rebuilt the block from a clean clone with both fixes. R3 closed
 ``rtl`` and the slew, and showed a new hold miss in shift, whose cause is below.
-Run R4 restarts from the global-route stage with the fix for it.
+Run R4 restarts from the global-route stage with the fix for it, and leaves one
+scan link 0.9 ps short of hold at FF.
 
 Trial S1, synthesis for the ``rtl`` check
 -----------------------------------------
@@ -110,3 +111,52 @@ routing, drc, lvs                  pass                             pass
 
 Power and the timing through the SRAM macros rest on their typical-only views,
 so those figures are estimates.
+
+Run R4
+------
+
+R4 ran ``make signoff THREADS=6 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record -o
+build/flow/5_1_shift.odb`` in R3's clone after pulling commit 78f345a, so that
+synthesis to the shift hold stage kept R3's databases (their scripts did not
+change) and every stage from the functional global route on ran again. The two
+global-route stages took 8 minutes, detailed routing 65, the final stage and the
+hand-off views 14 (LEF, Liberty at SS, FF and TT, both stand-alone SDCs), and
+the sign-off run 25. The verdict was SIGNOFF FAIL, with 27 checks passing and
+one item of ``slack`` failing::
+
+    fail hold/func/FF: -0.000915 ns (at least 0), g_estimator[3].u_estimator.word_b_prev[12]$_DFF_P_/QN to g_estimator[3].u_estimator.word_b_prev[13]$_DFF_P_/SI; 1 of 20840 endpoints miss
+    fail hold/shift/FF: -0.000915 ns (at least 0), g_estimator[3].u_estimator.word_b_prev[12]$_DFF_P_/QN to g_estimator[3].u_estimator.word_b_prev[13]$_DFF_P_/SI; 1 of 30770 endpoints miss
+
+The shift stage on global routes found 1,577 endpoints under its margin, the
+worst at -17.5 ps, and inserted 406 hold buffers. Every shift port path of R3
+now passes, and so does R3's functional miss at scan_in[10]. The one miss left
+is a direct QN-to-SI link inside an estimator, which the global-route estimate
+put at or above the 8 ps margin. The pending row was written after the run. The
+next step is a threshold-voltage swap of the launching flop on the routed
+database (the L and R flops share one layout, so no wire changes), in the ECO
+stage.
+
+The hand-off checks of the new rules passed in the run::
+
+    lef: PASS, 0 M7 rectangles in the bands, M7 obstructed over 54.9% of the block, 497 signal pins
+    view: PASS, kcal_slow, 35 port groups, 0 with arcs missing      (also kcal_fast, kcal_typ)
+    build/flow/handoff/kcal_func.sdc.new: read back clean on build/flow/final.v, clocks cfg_clk core_clk lane0_clk lane1_clk lane2_clk lane3_clk
+
+=================================  ===============================  ===============================
+figure                             R3                               R4
+=================================  ===============================  ===============================
+utilization                        51.81%                           51.92%
+setup WNS, worst mode and corner   +15.9 ps (func, SS)              +16.5 ps (func, SS)
+hold WNS                           -19.2 ps (shift, SS)             -0.9 ps (func and shift, FF)
+hold endpoints missing, worst      1,461 (shift, FF)                1 (func and shift, FF)
+removal in shift                   6 misses, -9.9 ps                met
+max slew, rtl, drc, lvs            pass                             pass
+static IR drop, worst rail         1.33%                            1.33%
+power, sustained workload          134.08 mW (estimate)             134.16 mW (estimate)
+placed cells                       70,680                           71,086
+=================================  ===============================  ===============================
+
+Not run on R4 at the time of this record: ``make latency`` and
+``make handoff-cases``. The figures of ``make checks scan-sim`` on R4 are in the
+README and in runs/clock_tree.rst and runs/crossings_ss.rst and
+runs/crossings_ff.rst.

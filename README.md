@@ -9,36 +9,40 @@ The level is flat, so the timing that signoff reports is the flat timing of the 
 
 ![Routed kcal](runs/route.png)
 
-The picture is the routed design of run R1 (runs/signoff_2.rst), routing layers M2 to M7 only, drawn from its GDS by
-scripts/layout_picture.py. Each lane column holds its two table macros stacked at its west edge, the record macros
-stand in one stack at the east edge, and the register port is on the west edge.
+The picture is the routed database of run R4 (runs/signoff_3.rst), drawn by scripts/layout_picture.py with the
+cells coloured by unit, the twelve macros and the three reserved M7 bands outlined, and the supply mesh left out.
+Each lane column holds its two table macros stacked at its west edge, the record macros stand in one stack at the
+east edge, and the register port is on the west edge.
 
 ## Targets and measured results
 
-The block is **not signed off**. Figures are from run R1, a `make signoff` from a clean clone of commit `68d896a`
-(with the ECO stage of `03d0eee` and the bench of `75bfc00` pulled in before those stages ran; RTL frozen at
-`ed4054d`), and the full `signoff run` on it, unless a row names another run (runs/signoff_2.rst). Timing and power
-through the SRAM macros rest on their typical-only views with a 10% derate, so those figures are estimates.
+The block is **not signed off**. Figures are from run R4 (runs/signoff_3.rst): a `make signoff THREADS=6
+SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` from a clean clone of commit `97641ce` through the shift hold stage (run R3),
+then every stage from global routing on again at commit `78f345a`, the full `signoff run` on it and `make checks
+scan-sim`. The RTL is frozen at `ed4054d`. Timing and power through the SRAM macros rest on their typical-only views
+with a 10% derate, so those figures are estimates.
 
 | target (requirements) | bar | measured | run |
 |---|---|---|---|
-| core clock 1.0625 GHz, lanes 531.25 MHz, cfg 125 MHz at SS and FF with 5% OCV and extracted parasitics | no negative slack in `func` and `shift` | setup met everywhere (+2.3 ps at SS in `func`); hold misses of 2.9 ps at one scan path at FF in both modes, and one more in `shift` | signoff slack |
-| slew, capacitance | Liberty and SDC limits | capacitance met; one pin at 329 ps against 320 ps at SS (the table write-half select's buffer tree) | signoff electrical |
+| core clock 1.0625 GHz, lanes 531.25 MHz, cfg 125 MHz at SS and FF with 5% OCV and extracted parasitics | no negative slack in `func` and `shift` | setup met everywhere (+16.5 ps at SS in `func`); hold met at SS and TT in both modes; one scan link 0.9 ps short at FF in both modes (signoff/pending) | signoff slack |
+| slew, capacitance | Liberty and SDC limits | met | signoff electrical |
 | throughput | 8 samples per core cycle | 8 | bench `workload` |
 | solver (solve cycles x solver cells) | at most 540,000 | 173,848 x 3 = 521,544 | bench `calibration` |
-| latency, lane pin to output pin | at most 25 core cycles, equal on every lane, within one cycle across power-ups | 21 from a lane's own pins in RTL; every run passes on both netlists | bench `latency`, signoff gatesim |
-| size | about 50,000 instances (an estimate) | 58,488 logic cells in synthesis at `SOLVER_CELLS` = 3 (signoff's count); 71,155 cells placed, without fill and taps | signoff size and placement |
-| outline | 1.6:1, long edges north and south, 52% utilization | die 210.384 x 131.490 um (27,663 um2, 1.600:1); 52.01% of the 207.684 x 128.790 um core | signoff placement, own layout check |
+| latency, lane pin to output pin | at most 25 core cycles, equal on every lane, within one cycle across power-ups | 21 from a lane's own pins in RTL; every bench run passes on both netlists (signoff gatesim, one phase set); over drawn lane phases on run R1's netlists, 1000 RTL draws and 100 draws on each netlist pass (`make latency`, not yet run on R4) | bench `latency`, signoff gatesim, `make latency` |
+| size | about 50,000 instances (an estimate) | 58,451 logic cells in synthesis at `SOLVER_CELLS` = 3 (signoff's count); 71,086 cells placed, without fill and taps | signoff size and placement |
+| outline | 1.6:1, long edges north and south, 52% utilization | die 210.384 x 131.490 um (27,663 um2, 1.600:1); 51.92% of the 207.684 x 128.790 um core | signoff placement, own layout check |
 | SLVT share | at most 28% of cells | 0% | own layout check |
-| M7 | a third of M7 left to the top in three bands | no shape in the bands, no signal above M7 | own layout check |
-| static IR drop | 2% per rail | 1.24% VDD, 1.54% VSS (estimate: typical-only macro power) | signoff ir |
-| clock trees | 80 ps skew, 350 ps (within 25 ps) insertion from the pin at SS, core and each lane; SRAM clocks no later than their drivers | core 45.1 ps, 342.9 ps; lanes 6.4 to 9.0 ps, 347.5 to 349.1 ps; every SRAM clock pin ahead of its drivers (runs/clock_tree.rst) | own clock-tree report |
-| crossings | 700 ps and spread under 150 ps at both corners, table clean | clean at SS and FF: 400 paths in the six planned clock pairs, bundle arrival at most 497.6 ps (SS) and 237.9 ps (FF), spread at most 88.9 ps (runs/crossings_ss.rst, runs/crossings_ff.rst) | own crossing table, signoff crossings |
-| scan | 16 chains, shift through every chain | 16 chains (408 x 4, 86, 733 to 734 x 11), all pass on the final netlist | `make scan-sim` |
+| M7 | a third of M7 left to the top in three bands | no shape in the bands, no signal above M7; the LEF abstract leaves the bands free | own layout check, LEF check |
+| static IR drop | 2% per rail | 1.33% worst rail (estimate: typical-only macro power) | signoff ir |
+| clock trees | 80 ps skew, 350 ps (within 25 ps) insertion from the pin at SS, core and each lane; SRAM clocks no later than their drivers | core 42.8 ps, 339.6 ps; lanes 5.7 to 10.6 ps, 347.2 to 349.1 ps; every SRAM clock pin ahead of its drivers (runs/clock_tree.rst) | own clock-tree report |
+| crossings | 700 ps and spread under 150 ps at both corners, table clean | clean at SS and FF: 436 paths in the six planned clock pairs, bus arrival at most 512.4 ps (SS) and 245.2 ps (FF), spread at most 97.9 ps (runs/crossings_ss.rst, runs/crossings_ff.rst) | own crossing table, signoff crossings |
+| scan | 16 chains, shift through every chain | 16 chains, all pass on the final netlist | `make scan-sim` |
 | reset | no control output unknown after reset (four-state) | none unknown | `make check-reset-xcheck` |
 | routing, DRC, LVS | clean | router and signoff's rule check: none; kit deck on the GDS: none outside the rules that stock blocks break; lvs passes | signoff routing, drc, lvs |
-| mutants, coverage | signoff's bars | 26 of 30 (bar 26) and 19 of 20; 98.8% of lines, 98.0% of branches | signoff mutants, coverage |
-| sign-off | SIGNOFF PASS in `func` and `shift` | not signed off: SIGNOFF OPEN, 25 checks pass; slack (hold), electrical (one slew) and rtl (44 RTL and 51 netlist registers unpaired) stay open in signoff/pending | signoff, runs/signoff.csv |
+| `rtl` | final netlist equal to the RTL | every register's next state proved equal (synthesis keeps state machines and ROM registers as written) | signoff rtl |
+| power | sustained workload on the final netlist | 134.16 mW (estimate: typical-only macro views) | signoff power |
+| mutants, coverage | signoff's bars | 27 of 30 (bar 26) and 19 of 20; 98.8% of lines, 98.0% of branches | signoff mutants, coverage |
+| sign-off | SIGNOFF PASS in `func` and `shift` | not signed off: 27 checks pass and only `slack` fails, on the one hold miss above, now listed in signoff/pending | signoff, runs/signoff.csv |
 
 ## Status
 
@@ -58,12 +62,17 @@ Closed in this state:
 - own checks for what signoff does not measure, each seen to fail on a bad input (`make checks-cases`,
   `make scan-sim-case`, `make check-floorplan-case`)
 
-Open (signoff/pending has a row for each, with its figure and cause):
-- hold: 2.9 ps at one scan path at FF in both modes. The ECO stage reports only: its repair round found and buffered
-  the misses, but its incremental route left seven clock nets open in run R2 (runs/eco_1.rst)
-- slew: one pin of the table write-half select's buffer tree at 329 ps against 320 ps
-- `rtl`: synthesis re-encodes the fit unit's mode register and the CORDIC angle steps and drops constant bits, so
-  44 RTL and 51 netlist registers cannot be paired (1,360 before register names were kept)
+- slew, the `rtl` check, the shift port budgets and removal (runs R3 and R4, runs/signoff_3.rst)
+- hand-off views built by `make handoff`: final.odb (the hand-off of record), final.gds, kcal.lef (M7 obstructed
+  only outside the three bands, checked by the layout check), kcal_slow.lib, kcal_fast.lib and kcal_typ.lib (one
+  corner a session, arcs checked), final.v and final_pg.v, final_ss.spef and final_ff.spef, and handoff/kcal_func.sdc
+  and handoff/kcal_shift.sdc with every budget resolved and read back in OpenSTA, all in build/flow/
+- `make latency` over drawn lane phases on the RTL and both netlists (run on R1's netlists only)
+
+Open (signoff/pending has a row with its figure and cause):
+- hold: one scan link inside an estimator, 0.9 ps short at FF in both modes in run R4. A threshold-voltage swap of
+  its launching flop in the ECO stage is the next step
+- release 1.0 has not been run
 
 ## Using it
 
@@ -76,11 +85,13 @@ Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PAS
 | `bash .ci/run` | the test command: lock, design, bench, coverage and mutants in signoff, the flow through placement, early sign-off in both modes, the floorplan and scan check |
 | `make THREADS=8` | the whole flow to the routed database, GDS, LEF, netlist, SPEF and one Liberty view a corner, in build/flow/ |
 | `make signoff` | the above, then the full `signoff run` in both modes, the own checks and the scan shift simulation; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
-| `make place`, `cts`, `groute`, `route`, `eco`, `final`, `gds`, `views` | one stage and what it needs; `ECO_REPAIR_MODES="shift func"` switches the ECO repair round on |
+| `make place`, `cts`, `groute`, `route`, `eco`, `final`, `gds`, `views`, `lef`, `sdc` | one stage and what it needs; `ECO_REPAIR_MODES="shift func"` switches the ECO repair round on |
 | `make checks` | crossing table at SS and FF, clock-tree report, SLVT share, utilization, M7 bands, four-state reset run |
 | `make scan-sim` | scan shift simulation through all 16 chains on the final netlist |
 | `make checks-cases`, `scan-sim-case`, `check-floorplan-case` | each own check on its bad input, where it must fail |
 | `make ci-signoff`, `ci-early`, `check-floorplan` | the CI steps |
+| `make latency`, `latency-cases` | the latency run over drawn lane phases on the RTL and both netlists, and its bad inputs |
+| `make handoff-cases` | the LEF, view and SDC checks on their bad inputs |
 | `make model` | both Murphi models |
 
 Each stage writes its database under build/flow/ and reruns only when the content of its inputs changes. The SDC of
