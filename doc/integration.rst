@@ -8,8 +8,9 @@ the down-converter, and the register port is on the west edge. Its ports and
 registers are specified in the interface specification and its design in the block
 specification.
 
-Figures name the run that made them. Run R1 (runs/signoff_2.rst) is the hand-off
-of record until a later full run replaces it. Figures that rest on the SRAM
+Figures name the run that made them. Most were taken from run R1
+(runs/signoff_2.rst). Run R4 (runs/signoff_3.rst) is the latest routed database,
+and the figures marked R1 have not yet been taken again from it. Figures that rest on the SRAM
 macros' typical-only views (timing through a macro, power, IR drop) are estimates.
 
 Pins
