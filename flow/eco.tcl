@@ -5,9 +5,11 @@ file mkdir $reports_dir
 
 read_db $out/$::env(ECO_IN).odb
 set ::clock_tree_built 1
-read_sdc $::env([string toupper SDC_$mode])
+# The SPEF is read before the SDC: at_mean_arrival picks each port's reference
+# register when the SDC is read, and picked it on unwired nets before (run R3).
 read_spef -corner slow $out/$::env(ECO_IN).spef
 read_spef -corner fast $out/$::env(ECO_IN).spef
+read_sdc $::env([string toupper SDC_$mode])
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG* DHLx* DLLx*}
@@ -22,6 +24,139 @@ set misses [sta::endpoint_violation_count min]
 puts "hold misses before the round: $misses"
 set slews [sta::max_slew_violation_count]
 puts "slew misses before the round: $slews"
+
+# THRESHOLD-VOLTAGE SWAP
+# Each hold miss, and each endpoint within VT_HOLD_TARGET ps of one, at the
+# fast corner, is slowed by giving a low-Vt cell on its path (the launching
+# flop first, then the data cells in order) its regular-Vt twin. The twins
+# share one layout and one set of pins, so the routes stand and only the GDS
+# changes: no cell moves and no wire is touched. A swap stands only if every
+# pin of the cell keeps VT_SETUP_KEEP ps of setup at the slow corner and the
+# endpoint gains; otherwise it is undone. Run R4 left one scan link 0.9 ps
+# short of hold at FF after the routed hold repair, where the capture leaf
+# arrives 42 ps after the launch leaf; the swap adds about 8 ps there.
+set hold_target [expr {[info exists ::env(VT_HOLD_TARGET)] ? $::env(VT_HOLD_TARGET) : 2.0}]
+set setup_keep [expr {[info exists ::env(VT_SETUP_KEEP)] ? $::env(VT_SETUP_KEEP) : 25.0}]
+set swap_log [open $reports_dir/vt_swaps.txt w]
+puts $swap_log "# Threshold-voltage swaps of the $mode round (written by flow/eco.tcl)"
+puts $swap_log "# instance from to endpoint hold_before hold_after setup_after"
+
+proc pin_setup_slack {inst} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $inst] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc rvt_twin {inst} {
+  set name [get_property $inst ref_name]
+  if {![regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
+    return ""
+  }
+  set twin [get_lib_cells -quiet */${base}_ASAP7_75t_R]
+  if {[llength $twin] == 0} {
+    return ""
+  }
+  return ${base}_ASAP7_75t_R
+}
+
+set swapped 0
+set left {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set ends [find_timing_paths -path_delay min -corner fast -sort_by_slack \
+              -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_target]
+  puts "vt swap pass $pass: [llength $ends] endpoints below $hold_target ps of hold"
+  if {[llength $ends] == 0} {
+    break
+  }
+  # The paths are read out before any swap, since a swap deletes them.
+  set work {}
+  foreach end $ends {
+    set cells {}
+    # The points run from the startpoint (a flop's clock pin, or a port) to
+    # the endpoint; the clock network ahead of them is not among them.
+    foreach point [get_property $end points] {
+      set inst [get_cells -quiet -of_objects [get_property $point pin]]
+      if {[llength $inst] == 1 && [get_full_name $inst] ni $cells} {
+        lappend cells [get_full_name $inst]
+      }
+    }
+    lappend work [list [get_full_name [get_property $end endpoint]] $cells]
+  }
+  set left {}
+  set done [dict create]
+  foreach item $work {
+    lassign $item end_pin cells
+    set before [get_property [get_pins $end_pin] slack_min]
+    if {$before >= $hold_target} {
+      continue
+    }
+    set fixed 0
+    foreach name $cells {
+      set inst [get_cells $name]
+      if {[dict exists $done $name]} {
+        continue
+      }
+      set twin [rvt_twin $inst]
+      if {$twin eq ""} {
+        continue
+      }
+      set from [get_property $inst ref_name]
+      replace_cell $inst $twin
+      dict set done $name 1
+      set after [get_property [get_pins $end_pin] slack_min]
+      set setup [pin_setup_slack $inst]
+      if {$after <= $before || $setup < $setup_keep} {
+        replace_cell $inst $from
+        puts $swap_log "# undone: $name $from $twin $end_pin [format %.1f $before] [format %.1f $after] [format %.1f $setup]"
+        continue
+      }
+      puts $swap_log "$name $from $twin $end_pin [format %.1f $before] [format %.1f $after] [format %.1f $setup]"
+      incr swapped
+      set before $after
+      if {$after >= $hold_target} {
+        set fixed 1
+        break
+      }
+    }
+    if {!$fixed} {
+      lappend left "$end_pin [format %.1f $before]"
+    }
+  }
+}
+puts "vt swaps: $swapped; endpoints still below $hold_target ps: [llength $left]"
+foreach item $left {
+  puts $swap_log "# left: $item"
+}
+close $swap_log
+
+# The shift round's swaps are timed here in func too: a swap there is held to
+# the shift clock's setup, and the core clock's is the tighter.
+if {$mode eq "func" && [file exists $out/reports/eco_shift/vt_swaps.txt]} {
+  set f [open $out/reports/eco_shift/vt_swaps.txt]
+  foreach line [split [read $f] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set name [lindex $line 0]
+    puts "shift round swap $name: func setup [format %.1f [pin_setup_slack [get_cells $name]]] ps"
+  }
+  close $f
+}
+
+# After replace_cell, report_worst_slack kept a stale -2872.5 ps for setup in
+# a trial on run R4's database while no path had negative slack, so the worst
+# slacks are read from the path search.
+foreach delay {max min} {
+  set worst [lindex [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1] 0]
+  puts "worst slack $delay after the swap: [format %.1f [get_property $worst slack]]"
+}
+set misses [sta::endpoint_violation_count min]
+puts "hold misses after the swap: $misses"
 
 # A round repairs only when ECO_REPAIR_MODES names its mode. In run R2 the
 # shift round routed clean by the router's count, but the streamed layout had
