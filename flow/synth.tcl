@@ -51,6 +51,10 @@ setattr -set keep 1 w:* a:keep %i %ci1 w:* %d
 
 # GENERIC SYNTHESIS
 # Kogge-Stone carry trees: a 32-bit add in 750 ps, against 950 ps for the default.
+# -nofsm and -nordff keep each state machine's encoding and each register
+# ahead of a ROM as written: recoded or merged, those registers had no RTL
+# twin, and the rtl check could not pair them (trial S1 paired all 9,963 with
+# both flags).
 synth -top $top -nofsm -nordff -run :fine
 techmap -map +/techmap.v -map +/choices/kogge-stone.v
 synth -top $top -nofsm -nordff -noabc -run fine:
