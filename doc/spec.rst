@@ -145,10 +145,12 @@ reach, with that clock running.
      - lane N
      - Stops the lane's writes and clears its write pointer. Core sees the
        lane's synchronized reset two core edges after the lane synchronizer
-       changes. From the first core edge that sees it, core drops ``n_valid``,
-       shows ``STATUS[8+N]``, sets ``EVENTS[N]`` and holds every lane in the
-       flush state, with each read pointer parked on its synchronized write
-       pointer. After the release every lane searches again after the 8-cycle
+       changes. From the first core edge that sees it, core shows
+       ``STATUS[8+N]``, sets ``EVENTS[N]`` and holds every lane in the flush
+       state, with each read pointer parked on its synchronized write pointer.
+       ``STATUS[0]`` falls on the next core edge, and ``n_valid`` falls eight
+       core edges after that, once the words already in the correction
+       pipeline have left. After the release every lane searches again after the 8-cycle
        flush. Register access goes on.
    * - ``w_rst_n``
      - cfg
