@@ -8,10 +8,12 @@ the down-converter, and the register port is on the west edge. Its ports and
 registers are specified in the interface specification and its design in the block
 specification.
 
-Figures name the run that made them. Most were taken from run R1
-(runs/signoff_2.rst). Run R4 (runs/signoff_3.rst) is the latest routed database,
-and the figures marked R1 have not yet been taken again from it. Figures that rest on the SRAM
-macros' typical-only views (timing through a macro, power, IR drop) are estimates.
+Figures name the run that made them. Most are taken from run R5
+(runs/signoff_4.rst), the latest routed database. The clock-tree figures are from
+run R4 (runs/signoff_3.rst), which has the same placement and clock trees, because
+R5 only swapped four flops from low-Vt to regular-Vt cells of the same layout.
+Figures that rest on the SRAM macros' typical-only views (timing through a macro,
+power, IR drop) are estimates.
 
 Pins
 ----
@@ -22,14 +24,14 @@ run, and the LEF of the hand-off gives them exactly. Lane column N spans
 x = 12.27 + 35.064 N to 47.33 + 35.064 N um. Pins are at least 0.192 um apart, and no
 signal pin is on M7 or above.
 
-.. list-table:: Signal pins by edge (positions in um, run R1)
+.. list-table:: Signal pins by edge (positions in um, run R5)
    :header-rows: 1
 
    * - Edge
      - Layer
      - Pins
      - Range in the script
-     - Placed in run R1
+     - Placed in run R5
    * - south
      - M5
      - ``s_laneN_clk``, ``s_laneN_rst_n``, ``s_laneN_data[47:0]``,
@@ -58,7 +60,7 @@ signal pin is on M7 or above.
      - ``w_clk``, ``w_rst_n``, ``w_req``, ``w_write``, ``w_addr``, ``w_wdata``,
        ``w_ack``, ``w_err``, ``w_rdata``
      - whole edge
-     - y = 57.55 to 73.88
+     - y = 57.56 to 73.88
    * - east
      - M4
      - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
@@ -66,9 +68,9 @@ signal pin is on M7 or above.
      - y = 114.20 to 120.54
 
 There are 497 signal pins: 247 south, 130 north, 86 west and 34 east. A pin shape
-is 0.024 um wide and 0.084 um deep into the block. We checked the LEF of run R1
-against its final database (layers, edges and counts of every pin) with a short
-OpenROAD query.
+is 0.024 um wide and 0.084 um deep into the block. We checked the LEF of run R5
+against its final database with a short OpenROAD query, and every pin, the supply
+pins included, has the same layer and rectangle in both.
 
 Routing layers and the M7 bands
 -------------------------------
@@ -94,10 +96,12 @@ bands over the full height of the block, each a ninth of its width:
      - 187.008
 
 The floorplan obstructs M7 in the bands for both routers and for the power grid.
-In run R1 no shape of the block lies in a band. Its own M7 outside the bands is
-43 supply straps (0.544 um wide, one pair every 5.844 um) and 105 signal segments on
-82 nets. The top must not route over the block on M1 to M6 or on M8 and M9, and on
-M7 it routes only in the bands.
+In run R5 no M7 wire of the block lies in a band, and no signal is routed above
+M7. Its own M7 outside the bands is 43 supply straps (0.544 um wide, one pair every
+5.844 um) and 123 signal segments on 96 nets. The LEF obstructs M7 in four
+rectangles between the bands, which cover 54.9% of the block, and leaves the bands
+(33.3%) open. The top must not route over the block on M1 to M6 or on M8 and M9, and
+on M7 it routes only in the bands.
 
 Clocks
 ------
@@ -145,7 +149,7 @@ at most 80 ps of skew at SS, and the top balances the down-converter and the ban
 against it. The insertion below counts from the clock pin, without the port's
 driving cell.
 
-.. list-table:: Clock trees, extracted parasitics (runs/clock_tree.rst, run R1)
+.. list-table:: Clock trees, extracted parasitics (runs/clock_tree.rst, run R4)
    :header-rows: 1
 
    * - Tree
@@ -154,28 +158,28 @@ driving cell.
      - Skew at SS (ps)
      - Insertion at FF (ps)
    * - ``core_clk``
-     - 8,067
-     - 342.9
-     - 45.1
-     - 204.7
+     - 8,014
+     - 339.6
+     - 42.8
+     - 203.6
    * - ``lane0_clk`` to ``lane3_clk``
      - 410 each
-     - 347.5 to 349.1
-     - 6.4 to 9.0
-     - 200.5 to 201.4
+     - 347.2 to 349.1
+     - 5.7 to 10.6
+     - 200.3 to 201.5
    * - ``cfg_clk`` (reported only)
      - 88
-     - 137.1
-     - 19.0
-     - 77.6
+     - 136.8
+     - 18.3
+     - 77.1
 
 Port budgets
 ------------
 
 Port budgets count from the mean clock arrival at the block's port registers, at
-every corner. In run R1 that mean was 339.6 ps (SS) and 203.0 ps (FF) after the
-``core_clk`` pin edge, 344.4 to 346.0 ps (SS) and 199.2 to 200.2 ps (FF) after the
-lane clock pins, and 146.1 ps (SS) and 82.3 ps (FF) after ``w_clk``, as sign-off
+every corner. In run R5 that mean was 336.5 ps (SS) and 201.8 ps (FF) after the
+``core_clk`` pin edge, 344.0 to 345.6 ps (SS) and 199.0 to 200.1 ps (FF) after the
+lane clock pins, and 144.9 ps (SS) and 81.5 ps (FF) after ``w_clk``, as sign-off
 measures it with the input driver below. The top meets the maximum figures at SS
 and the minimum figures at SS and FF.
 
@@ -293,7 +297,7 @@ Power and IR drop
 The supply pins are the block's M9 straps, 1.6 um wide and 128.808 um long
 (y = 1.341 to 130.149 um), one of each net every 10.8 um:
 
-.. list-table:: Supply pins on M9 (run R1)
+.. list-table:: Supply pins on M9 (run R5)
    :header-rows: 1
 
    * - Net
@@ -316,31 +320,33 @@ cells (block specification, Power grid). Sign-off holds every M9 pin shape at th
 rail voltage (ideal supplies), at TT, with the bench's sustained workload and the
 specification's 3 mW per record and 4 mW per table added to the macros' own power.
 
-.. list-table:: Static IR drop (run R1, estimate: typical-only macro power)
+.. list-table:: Static IR drop (run R5, estimate from typical-only macro power)
    :header-rows: 1
 
    * - Figure
      - ``VDD``
      - ``VSS``
    * - block power, workload at TT
-     - 134.4 mW (102.7 mW in the 12 macros)
+     - 134.2 mW (102.7 mW in the 12 macros)
      - same
    * - worst drop from the M9 pins
-     - 8.65 mV, 1.24%
-     - 10.8 mV, 1.54%
+     - 8.13 mV, 1.16%
+     - 9.31 mV, 1.33%
    * - share of the 2% limit used by the block
-     - 62%
-     - 77%
+     - 58%
+     - 67%
    * - left to the top if the chip holds 2% from the bumps
-     - 0.76% (5.3 mV)
-     - 0.46% (3.2 mV)
+     - 0.84% (5.9 mV)
+     - 0.67% (4.7 mV)
 
-The worst points are at a core clock buffer under band 2 (x = 113.9, y = 88.6 um),
-where M6 carries the current about 23 um sideways. The drops of the two levels add,
-and the block's figures assume that every point of each M9 strap is at the rail.
+The worst points are at core clock leaf buffers under the bands, for ``VDD`` at
+x = 26.5, y = 71.8 um (band 1) and for ``VSS`` at x = 113.0, y = 90.5 um (band 2).
+A band has no M7 strap, so M6 carries the current 7 to 10 um sideways from the
+nearest M7 strap of the net. The drops of the two levels add, and the block's
+figures assume that every point of each M9 strap is at the rail.
 The top's grid must therefore hold each strap, along its whole length, within what
 the chip's limit leaves after the block's figure, while it delivers about 192 mA a
-rail (134.4 mW at 0.7 V, run R1). Most of the current goes to the tables (two at the
+rail (134.2 mW at 0.7 V, run R5). Most of the current goes to the tables (two at the
 west edge of each lane column) and to the record stack at the east edge.
 
 Scan
@@ -351,10 +357,10 @@ There are 16 chains, stitched by placement. Chain k runs from ``scan_in[k]`` to
 flops in eleven groups of near-equal size, chain 5 the westmost and chain 15 the
 easternmost. The 12 flops of the
 reset synchronizers are on no chain, because they keep their asynchronous clear.
-The ASAP7 scan flop has only an inverted output, so every flop inverts: a chain of
-odd length delivers the complement of what was shifted in.
+The ASAP7 scan flop has only an inverted output, so every flop inverts, and a chain
+of odd length delivers the complement of what was shifted in.
 
-.. list-table:: Scan chains (scan_chains.txt, run R1)
+.. list-table:: Scan chains (scan_chains.txt, run R5)
    :header-rows: 1
 
    * - Chain
@@ -369,20 +375,25 @@ odd length delivers the complement of what was shifted in.
      - cfg (``w_clk``)
      - 86
      - true
-   * - 5, 6, 8 to 12, 14, 15
+   * - 5, 7, 8, 10, 12, 13, 15
      - core (``core_clk``)
-     - 733 each
-     - inverted
-   * - 7, 13
-     - core (``core_clk``)
-     - 734 each
+     - 728 each
      - true
+   * - 6, 9, 11, 14
+     - core (``core_clk``)
+     - 729 each
+     - inverted
 
-That is 9,783 flops in all. ``scan_en`` and ``test_mode`` are 0 in functional
-operation. For test the top holds ``test_mode`` at 1, which bypasses every reset
-synchronizer so that each reset port acts directly on its domain. ``scan_en`` is
-high to shift and low to capture, and both are timed in ``shift``. ``make scan-sim`` shifts through all 16
-chains on the final netlist, and in run R1 every chain passed.
+That is 9,730 flops in all. We traced every chain of run R5 in its final database
+with a short OpenROAD query, from ``scan_in[k]`` through its buffers and flops to
+``scan_out[k]``, and the lengths agree with the table.
+
+``scan_en`` and ``test_mode`` are 0 in functional operation. For test the top holds
+``test_mode`` at 1, which bypasses every reset synchronizer so that each reset port
+acts directly on its domain. ``scan_en`` is high to shift and low to capture, and
+both are timed in ``shift``. ``make scan-sim`` shifts through all 16 chains on the
+final netlist. Every chain passed on run R4's final netlist, which differs from
+R5's only in the four swapped flops. It has not been run on R5's netlist.
 
 Hand-off files
 --------------
@@ -397,7 +408,7 @@ named in its row. Files are in build/flow unless the row names another folder.
    * - File
      - Target
      - Contents
-     - In run R1
+     - In run R5
    * - ``final.odb``
      - ``final``
      - routed database, the hand-off of record
@@ -412,7 +423,7 @@ named in its row. Files are in build/flow unless the row names another folder.
        except one spacing round the supply pins, and M7 obstructed only over the
        bounding box of the block's own M7 shapes between two bands, so the bands
        stay free. The layout check passes it against the bands of the database
-     - no: R1's abstract obstructs M1 to M9 over the whole block, bands included
+     - yes, passed by the layout check
    * - ``final.v``, ``final_pg.v``
      - ``final``
      - netlist without and with the supply connections
@@ -422,7 +433,7 @@ named in its row. Files are in build/flow unless the row names another folder.
      - timing model at SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.7 V, 25 C),
        from the functional SDC without its driving cells, kept only once every port
        has its arcs
-     - SS and FF only, both on ``final.spef``
+     - yes, all three
    * - ``final_ss.spef``, ``final_ff.spef``
      - ``extract``
      - parasitics a corner. The kit has one extraction model, so both carry the
@@ -433,7 +444,7 @@ named in its row. Files are in build/flow unless the row names another folder.
      - SDC a mode that stands alone, with every budget of constraints/ written out
        as a number and no ``source`` line, read back on ``final.v`` in a fresh
        OpenSTA session
-     - no (constraints/ holds the SDC that sign-off reads)
+     - yes, both read back clean
    * - ``scan_chains.txt``
      - ``place``
      - every chain's flops in order from ``scan_in``, with its domain and length
@@ -441,48 +452,43 @@ named in its row. Files are in build/flow unless the row names another folder.
    * - build/checks: ``crossings_ss.rst``, ``crossings_ff.rst``, ``clock_tree.rst``
      - ``checks``
      - crossing table at SS and FF, clock-tree report
-     - yes, copied to runs/
+     - no, run R4's files are copied to runs/
 
-``make handoff-cases`` shows that the LEF, view and SDC checks each fail on a bad
-input. Timing through the macros in the views rests on their typical-only Liberty
-with a 10% derate, so it is an estimate at every corner.
+``make handoff-cases`` runs the LEF, view and SDC checks on bad inputs, on which
+each must fail. It was not part of run R5. Timing through the macros in the views
+rests on their typical-only Liberty with a 10% derate, so it is an estimate at
+every corner.
 
 What is open
 ------------
 
-The block is not signed off. Run R1 ended SIGNOFF OPEN with 25 checks passed and
-three open:
+Run R5 does not sign the block off. Its full sign-off run ended SIGNOFF FAIL with
+27 checks passed. Its one failure was the pending row for hold, under which
+nothing failed any more, and the row was then removed. ``signoff run --only slack``
+on R5 passed all 45 items. signoff/pending is now empty.
 
-.. list-table:: Open in run R1
+.. list-table:: Timing of run R5 (worst item in each class)
    :header-rows: 1
 
    * - Check
-     - Figure
-     - Cause
+     - Worst slack
+     - Where
+   * - setup
+     - +16.5 ps at SS in ``func``
+     - ``u_sequencer.u_fit.cell_y[27]`` to ``amplitude_full[16]``
    * - hold
-     - -2.9 ps at FF in ``func`` and ``shift``, at one scan path
-       (``g_slot[2].u_slot_correct.sum_s6[9]`` to
-       ``u_sequencer.u_row_gen.cell_x[9]`` SI), and one more path in ``shift``
-     - the ECO round that buffers them left clock nets open in run R2
-       (runs/eco_1.rst), so it only reports
-   * - slew
-     - one pin at 329 ps against 320 ps at SS (``place4985/A``)
-     - a branch of the table write-half select's buffer tree, 35 um of wire to the
-       slot 6 mask pins
-   * - ``rtl``
-     - 44 RTL and 51 netlist registers unpaired
-     - synthesis re-encoded the fit unit's mode register and the CORDIC angle
-       steps and dropped constant bits of the slot multipliers' sums
+     - +2.1 ps at FF in ``func`` and ``shift``
+     - scan link ``g_slot[0].u_slot_correct.word_s3[43]`` to ``word_s3[32]`` SI
+   * - removal
+     - +3.7 ps at FF in ``shift``
+     - ``core_rst_n`` to the core reset synchronizer
+   * - recovery
+     - +194.7 ps at SS in ``func``
+     - ``s_lane0_rst_n`` to the lane 0 reset synchronizer
 
-signoff/pending is empty at this commit. Its three rows were removed together with
-the flow changes meant to close them (synthesis keeps the state machines and ROM
-registers as written, the constant sum bits are listed for the ``rtl`` check, and
-slew, setup and hold are repaired once more on the global routes). The next full
-run will show whether they close, and until then the three items above stand.
+Every setup, hold, recovery and removal item passes in both modes at SS, TT and FF.
+``make checks`` (crossing table and clock-tree report) and ``make scan-sim`` were
+not run on R5, so their figures above are run R4's. Every figure through the SRAM
+macros stays an estimate until the macros have views at SS and FF.
 
-Also open for the top:
-
-* The TT view, the stand-alone SDC and a LEF that leaves the bands free were not
-  part of run R1, and no full run has built them yet.
-* Every figure through the SRAM macros is an estimate until the macros have views
-  at SS and FF.
+The release record is runs/release_1_0.rst.

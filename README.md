@@ -85,7 +85,7 @@ Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PAS
 | `bash .ci/run` | the test command: lock, design, bench, coverage and mutants in signoff, the flow through placement, early sign-off in both modes, the floorplan and scan check |
 | `make THREADS=8` | the whole flow to the routed database, GDS, LEF, netlist, SPEF and one Liberty view a corner, in build/flow/ |
 | `make signoff` | the above, then the full `signoff run` in both modes, the own checks and the scan shift simulation; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
-| `make place`, `cts`, `groute`, `route`, `eco`, `final`, `gds`, `views`, `lef`, `sdc` | one stage and what it needs; `ECO_REPAIR_MODES="shift func"` switches the ECO repair round on |
+| `make place`, `cts`, `groute`, `route`, `eco`, `final`, `gds`, `views`, `lef`, `sdc` | one stage and what it needs. The ECO rounds (`shift`, then `func`) swap low-Vt cells on paths within `VT_HOLD_TARGET` (2 ps) of a hold miss at FF for their regular-Vt twins, which share the layout; `ECO_REPAIR_MODES="shift func"` also switches on the buffer repair round |
 | `make checks` | crossing table at SS and FF, clock-tree report, SLVT share, utilization, M7 bands, four-state reset run |
 | `make scan-sim` | scan shift simulation through all 16 chains on the final netlist |
 | `make checks-cases`, `scan-sim-case`, `check-floorplan-case` | each own check on its bad input, where it must fail |
