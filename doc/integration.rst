@@ -8,12 +8,12 @@ the down-converter, and the register port is on the west edge. Its ports and
 registers are specified in the interface specification and its design in the block
 specification.
 
-Figures name the run that made them. Most are taken from run R5
-(runs/signoff_4.rst), the latest routed database. The clock-tree figures are from
-run R4 (runs/signoff_3.rst), which has the same placement and clock trees, because
-R5 only swapped four flops from low-Vt to regular-Vt cells of the same layout.
-Figures that rest on the SRAM macros' typical-only views (timing through a macro,
-power, IR drop) are estimates.
+Figures are those of release 1.0 (runs/release_1_0.rst), a clean rebuild that is
+signed off in both modes. The pin, supply, M7, scan and IR figures were first read
+from the files of run R5 (runs/signoff_4.rst). The release rebuilt the same final
+DEF, netlists, LEF, Liberty views and SDCs (equal checksums), and its sign-off run
+gave the same figures, so they hold for the release. Figures that rest on the SRAM
+macros' typical-only views (timing through a macro, power, IR drop) are estimates.
 
 Pins
 ----
@@ -24,14 +24,14 @@ run, and the LEF of the hand-off gives them exactly. Lane column N spans
 x = 12.27 + 35.064 N to 47.33 + 35.064 N um. Pins are at least 0.192 um apart, and no
 signal pin is on M7 or above.
 
-.. list-table:: Signal pins by edge (positions in um, run R5)
+.. list-table:: Signal pins by edge (positions in um, release 1.0)
    :header-rows: 1
 
    * - Edge
      - Layer
      - Pins
      - Range in the script
-     - Placed in run R5
+     - Placed in release 1.0
    * - south
      - M5
      - ``s_laneN_clk``, ``s_laneN_rst_n``, ``s_laneN_data[47:0]``,
@@ -70,7 +70,8 @@ signal pin is on M7 or above.
 There are 497 signal pins: 247 south, 130 north, 86 west and 34 east. A pin shape
 is 0.024 um wide and 0.084 um deep into the block. We checked the LEF of run R5
 against its final database with a short OpenROAD query, and every pin, the supply
-pins included, has the same layer and rectangle in both.
+pins included, has the same layer and rectangle in both. The release rebuilt both
+files unchanged.
 
 Routing layers and the M7 bands
 -------------------------------
@@ -96,7 +97,7 @@ bands over the full height of the block, each a ninth of its width:
      - 187.008
 
 The floorplan obstructs M7 in the bands for both routers and for the power grid.
-In run R5 no M7 wire of the block lies in a band, and no signal is routed above
+In release 1.0 no M7 wire of the block lies in a band, and no signal is routed above
 M7. Its own M7 outside the bands is 43 supply straps (0.544 um wide, one pair every
 5.844 um) and 123 signal segments on 96 nets. The LEF obstructs M7 in four
 rectangles between the bands, which cover 54.9% of the block, and leaves the bands
@@ -149,7 +150,7 @@ at most 80 ps of skew at SS, and the top balances the down-converter and the ban
 against it. The insertion below counts from the clock pin, without the port's
 driving cell.
 
-.. list-table:: Clock trees, extracted parasitics (runs/clock_tree.rst, run R4)
+.. list-table:: Clock trees, extracted parasitics (runs/clock_tree.rst, release 1.0)
    :header-rows: 1
 
    * - Tree
@@ -177,7 +178,7 @@ Port budgets
 ------------
 
 Port budgets count from the mean clock arrival at the block's port registers, at
-every corner. In run R5 that mean was 336.5 ps (SS) and 201.8 ps (FF) after the
+every corner. In release 1.0 that mean was 336.5 ps (SS) and 201.8 ps (FF) after the
 ``core_clk`` pin edge, 344.0 to 345.6 ps (SS) and 199.0 to 200.1 ps (FF) after the
 lane clock pins, and 144.9 ps (SS) and 81.5 ps (FF) after ``w_clk``, as sign-off
 measures it with the input driver below. The top meets the maximum figures at SS
@@ -297,7 +298,7 @@ Power and IR drop
 The supply pins are the block's M9 straps, 1.6 um wide and 128.808 um long
 (y = 1.341 to 130.149 um), one of each net every 10.8 um:
 
-.. list-table:: Supply pins on M9 (run R5)
+.. list-table:: Supply pins on M9 (release 1.0)
    :header-rows: 1
 
    * - Net
@@ -320,7 +321,7 @@ cells (block specification, Power grid). Sign-off holds every M9 pin shape at th
 rail voltage (ideal supplies), at TT, with the bench's sustained workload and the
 specification's 3 mW per record and 4 mW per table added to the macros' own power.
 
-.. list-table:: Static IR drop (run R5, estimate from typical-only macro power)
+.. list-table:: Static IR drop (release 1.0, estimate from typical-only macro power)
    :header-rows: 1
 
    * - Figure
@@ -346,7 +347,7 @@ nearest M7 strap of the net. The drops of the two levels add, and the block's
 figures assume that every point of each M9 strap is at the rail.
 The top's grid must therefore hold each strap, along its whole length, within what
 the chip's limit leaves after the block's figure, while it delivers about 192 mA a
-rail (134.2 mW at 0.7 V, run R5). Most of the current goes to the tables (two at the
+rail (134.2 mW at 0.7 V, release 1.0). Most of the current goes to the tables (two at the
 west edge of each lane column) and to the record stack at the east edge.
 
 Scan
@@ -360,7 +361,7 @@ reset synchronizers are on no chain, because they keep their asynchronous clear.
 The ASAP7 scan flop has only an inverted output, so every flop inverts, and a chain
 of odd length delivers the complement of what was shifted in.
 
-.. list-table:: Scan chains (scan_chains.txt, run R5)
+.. list-table:: Scan chains (scan_chains.txt, release 1.0)
    :header-rows: 1
 
    * - Chain
@@ -386,14 +387,14 @@ of odd length delivers the complement of what was shifted in.
 
 That is 9,730 flops in all. We traced every chain of run R5 in its final database
 with a short OpenROAD query, from ``scan_in[k]`` through its buffers and flops to
-``scan_out[k]``, and the lengths agree with the table.
+``scan_out[k]``, and the lengths agree with the table. The release rebuilt the same
+database.
 
 ``scan_en`` and ``test_mode`` are 0 in functional operation. For test the top holds
 ``test_mode`` at 1, which bypasses every reset synchronizer so that each reset port
 acts directly on its domain. ``scan_en`` is high to shift and low to capture, and
 both are timed in ``shift``. ``make scan-sim`` shifts through all 16 chains on the
-final netlist. Every chain passed on run R4's final netlist, which differs from
-R5's only in the four swapped flops. It has not been run on R5's netlist.
+final netlist, and every chain passed on the release's.
 
 Hand-off files
 --------------
@@ -408,7 +409,7 @@ named in its row. Files are in build/flow unless the row names another folder.
    * - File
      - Target
      - Contents
-     - In run R5
+     - In release 1.0
    * - ``final.odb``
      - ``final``
      - routed database, the hand-off of record
@@ -452,22 +453,20 @@ named in its row. Files are in build/flow unless the row names another folder.
    * - build/checks: ``crossings_ss.rst``, ``crossings_ff.rst``, ``clock_tree.rst``
      - ``checks``
      - crossing table at SS and FF, clock-tree report
-     - no, run R4's files are copied to runs/
+     - yes, copied to runs/ beside their generators
 
 ``make handoff-cases`` runs the LEF, view and SDC checks on bad inputs, on which
-each must fail. It was not part of run R5. Timing through the macros in the views
+each must fail, and every check failed on its bad input on the release build. Timing through the macros in the views
 rests on their typical-only Liberty with a 10% derate, so it is an estimate at
 every corner.
 
 What is open
 ------------
 
-Run R5 does not sign the block off. Its full sign-off run ended SIGNOFF FAIL with
-27 checks passed. Its one failure was the pending row for hold, under which
-nothing failed any more, and the row was then removed. ``signoff run --only slack``
-on R5 passed all 45 items. signoff/pending is now empty.
+Release 1.0 is signed off. Its release run gave SIGNOFF PASS with the release
+bars, and signoff/pending is empty. The worst slacks are small but met:
 
-.. list-table:: Timing of run R5 (worst item in each class)
+.. list-table:: Timing of release 1.0 (worst item in each class)
    :header-rows: 1
 
    * - Check
@@ -487,8 +486,10 @@ on R5 passed all 45 items. signoff/pending is now empty.
      - ``s_lane0_rst_n`` to the lane 0 reset synchronizer
 
 Every setup, hold, recovery and removal item passes in both modes at SS, TT and FF.
-``make checks`` (crossing table and clock-tree report) and ``make scan-sim`` were
-not run on R5, so their figures above are run R4's. Every figure through the SRAM
-macros stays an estimate until the macros have views at SS and FF.
+What stays open is outside the block's own closure:
 
-The release record is runs/release_1_0.rst.
+- Every figure through the SRAM macros stays an estimate until the macros have
+  views at SS and FF.
+- The hold margin at FF leaves little for a top whose flat timing of the block
+  reads a few picoseconds worse than the block alone. The top should time the
+  block flat, with hold at FF, before tape-out.

@@ -1,7 +1,7 @@
 Clock tree report
 =================
 
-Written by scripts/clock_tree.py (``make checks``) for run R4 and copied here from the build tree unchanged.
+Written by scripts/clock_tree.py (``make checks``) for the release 1.0 run (runs/release_1_0.rst) and copied here from the build tree unchanged.
 
 Database ``build/flow/final.odb``. Arrivals are nominal (the SDC's OCV derates are taken out) and propagated, counted from the clock edge at the port to the clock pins of the tree's flip-flops. The SDC models the driver outside each clock port by a driving cell, whose delay is listed on its own and taken out of the judged insertion, because it belongs to the top and the timing views are written without it. Core and lane trees are judged at SS against 80 ps of skew and a mean insertion of 350 ps within 25 ps. cfg_clk is reported only. Each SRAM clock pin must be clocked no later than the mean of the registers that drive its inputs. SRAM views are typical only, so no timing through them is given here.
 

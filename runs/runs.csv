@@ -30,3 +30,4 @@ R3,signoff,3,15.9,0.0,-19.2,0,0,13735,51.8,0,128,2026-12-23,97641ce,signoff_3
 G2,groute shift,3,,,7.5,0,,13886,52,0,5,2026-12-23,78f345a on R3's global-routed database,signoff_3
 R4,signoff,3,16.5,0.0,-0.9,0,0,13765,51.9,0,112,2026-12-23,97641ce to groute then 78f345a,signoff_3
 R5,signoff,3,16.5,0.0,2.1,0,0,13765,51.9,0,44,2026-12-23,6c52e1a from the ECO on R4's routed database,signoff_4
+1.0,release,3,16.5,0.0,2.1,0,0,13765,51.9,0,175,2026-12-23,d67b198 clean rebuild,release_1_0

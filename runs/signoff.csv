@@ -9,7 +9,7 @@ kcal,die_area_um2,27663.4
 kcal,die_aspect,1.6
 kcal,excepted_endpoints,908
 kcal,exceptions,11
-kcal,hold_slack_ns,-0.000915
+kcal,hold_slack_ns,0.002138
 kcal,max_delays_ns,0.7
 kcal,period_ns,0.941176
 kcal,power_mw,134.162

@@ -9,47 +9,48 @@ The level is flat, so the timing that signoff reports is the flat timing of the 
 
 ![Routed kcal](runs/route.png)
 
-The picture is the routed database of run R4 (runs/signoff_3.rst), drawn by scripts/layout_picture.py with the
-cells coloured by unit, the twelve macros and the three reserved M7 bands outlined, and the supply mesh left out.
+The picture is the routed database of release 1.0 (runs/release_1_0.rst), drawn by scripts/layout_picture.py with
+the cells coloured by unit, the twelve macros and the three reserved M7 bands outlined, and the supply mesh left out.
 Each lane column holds its two table macros stacked at its west edge, the record macros stand in one stack at the
 east edge, and the register port is on the west edge.
 
-## Targets and measured results
+## Release 1.0
 
-The block is **not signed off**. Figures are from run R4 (runs/signoff_3.rst): a `make signoff THREADS=6
-SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` from a clean clone of commit `97641ce` through the shift hold stage (run R3),
-then every stage from global routing on again at commit `78f345a`, the full `signoff run` on it and `make checks
-scan-sim`. The RTL is frozen at `ed4054d`. Timing and power through the SRAM macros rest on their typical-only views
-with a 10% derate, so those figures are estimates.
+Release 1.0 is commit `d67b198`, and the block is **signed off** in `func` and `shift`: its release run gave
+SIGNOFF PASS with the release bars (29 checks passed). The figures below come from that run (runs/release_1_0.rst):
+a clean clone of `d67b198` with build/ empty, `make signoff THREADS=6 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` (SIGNOFF
+PASS, 28 checks, then `make checks scan-sim`), and `signoff run signoff/kcal.toml --release` on its outputs. Later
+commits change only documents and run records. The RTL is frozen at `ed4054d`. Timing, power and IR drop through the
+SRAM macros rest on their typical-only views with a 10% derate, so those figures are estimates.
 
 | target (requirements) | bar | measured | run |
 |---|---|---|---|
-| core clock 1.0625 GHz, lanes 531.25 MHz, cfg 125 MHz at SS and FF with 5% OCV and extracted parasitics | no negative slack in `func` and `shift` | setup met everywhere (+16.5 ps at SS in `func`); hold met at SS and TT in both modes; one scan link 0.9 ps short at FF in both modes (signoff/pending) | signoff slack |
-| slew, capacitance | Liberty and SDC limits | met | signoff electrical |
+| core clock 1.0625 GHz, lanes 531.25 MHz, cfg 125 MHz at SS and FF with 5% OCV and extracted parasitics | no negative slack in `func` and `shift` | setup +16.5 ps (SS, `func`); hold +2.1 ps (FF, both modes), +9.5 ps (SS), +5.6 ps (TT); removal in `shift` +3.7 ps (FF); every item met at SS, TT and FF | signoff slack |
+| slew, capacitance | Liberty and SDC limits | met; clock-pin slew at most 29.9 ps at TT | signoff electrical, clocks |
 | throughput | 8 samples per core cycle | 8 | bench `workload` |
 | solver (solve cycles x solver cells) | at most 540,000 | 173,848 x 3 = 521,544 | bench `calibration` |
-| latency, lane pin to output pin | at most 25 core cycles, equal on every lane, within one cycle across power-ups | 21 from a lane's own pins in RTL; every bench run passes on both netlists (signoff gatesim, one phase set); over drawn lane phases on run R1's netlists, 1000 RTL draws and 100 draws on each netlist pass (`make latency`, not yet run on R4) | bench `latency`, signoff gatesim, `make latency` |
+| latency, lane pin to output pin | at most 25 core cycles, equal on every lane, within one cycle across power-ups | at most 21 from a lane's own pins; equal on every lane and within one cycle in 1000 RTL draws of the lane phases and 100 draws on each of the synthesized and final netlists | bench `latency`, signoff gatesim, `make latency` |
 | size | about 50,000 instances (an estimate) | 58,451 logic cells in synthesis at `SOLVER_CELLS` = 3 (signoff's count); 71,086 cells placed, without fill and taps | signoff size and placement |
 | outline | 1.6:1, long edges north and south, 52% utilization | die 210.384 x 131.490 um (27,663 um2, 1.600:1); 51.92% of the 207.684 x 128.790 um core | signoff placement, own layout check |
 | SLVT share | at most 28% of cells | 0% | own layout check |
 | M7 | a third of M7 left to the top in three bands | no shape in the bands, no signal above M7; the LEF abstract leaves the bands free | own layout check, LEF check |
-| static IR drop | 2% per rail | 1.33% worst rail (estimate: typical-only macro power) | signoff ir |
+| static IR drop | 2% per rail | 1.33% worst rail, VSS (estimate: typical-only macro power) | signoff ir |
 | clock trees | 80 ps skew, 350 ps (within 25 ps) insertion from the pin at SS, core and each lane; SRAM clocks no later than their drivers | core 42.8 ps, 339.6 ps; lanes 5.7 to 10.6 ps, 347.2 to 349.1 ps; every SRAM clock pin ahead of its drivers (runs/clock_tree.rst) | own clock-tree report |
 | crossings | 700 ps and spread under 150 ps at both corners, table clean | clean at SS and FF: 436 paths in the six planned clock pairs, bus arrival at most 512.4 ps (SS) and 245.2 ps (FF), spread at most 97.9 ps (runs/crossings_ss.rst, runs/crossings_ff.rst) | own crossing table, signoff crossings |
 | scan | 16 chains, shift through every chain | 16 chains, all pass on the final netlist | `make scan-sim` |
 | reset | no control output unknown after reset (four-state) | none unknown | `make check-reset-xcheck` |
 | routing, DRC, LVS | clean | router and signoff's rule check: none; kit deck on the GDS: none outside the rules that stock blocks break; lvs passes | signoff routing, drc, lvs |
 | `rtl` | final netlist equal to the RTL | every register's next state proved equal (synthesis keeps state machines and ROM registers as written) | signoff rtl |
-| power | sustained workload on the final netlist | 134.16 mW (estimate: typical-only macro views) | signoff power |
-| mutants, coverage | signoff's bars | 27 of 30 (bar 26) and 19 of 20; 98.8% of lines, 98.0% of branches | signoff mutants, coverage |
-| sign-off | SIGNOFF PASS in `func` and `shift` | not signed off: 27 checks pass and only `slack` fails, on the one hold miss above, now listed in signoff/pending | signoff, runs/signoff.csv |
+| power | sustained workload on the final netlist | 134.16 mW, 102.74 mW of it in the macros (estimate: typical-only macro views) | signoff power |
+| mutants, coverage | signoff's bars | 26 of 30 (bar 26) and 19 of 20; 98.8% of lines, 98.0% of branches | signoff mutants, coverage |
+| sign-off | SIGNOFF PASS in `func` and `shift` | SIGNOFF PASS, release bars included; signoff/pending is empty | signoff, runs/signoff.csv |
 
 ## Status
 
 **RTL freeze**: the RTL is frozen at commit `ed4054d` and has not changed since (runs/rtl_freeze.rst). Later RTL
 changes go through an ECO.
 
-Closed in this state:
+Closed in release 1.0:
 - specification, interface, integration notes and design review table (doc/), including the five cases of the
   second review
 - Murphi models of the register-port handshake and of lane alignment (`make model`, outside CI)
@@ -59,20 +60,24 @@ Closed in this state:
   routing, ECO and hand-off views, driven by `make`
 - the 52% outline with a floorplan and power grid designed for it (runs/floorplan_2.rst), routing rules, DRC, LVS,
   static IR drop, clock trees and the crossing table at that outline
+- slew, the `rtl` check, the shift port budgets and removal (runs R3 and R4, runs/signoff_3.rst), and hold, closed
+  by threshold-voltage swaps in the ECO rounds (run R5, runs/signoff_4.rst)
 - own checks for what signoff does not measure, each seen to fail on a bad input (`make checks-cases`,
-  `make scan-sim-case`, `make check-floorplan-case`)
+  `make scan-sim-case`, `make check-floorplan-case`, `make latency-cases`, `make handoff-cases`)
+- hand-off views built by `make handoff`, all in build/flow/: final.odb (the hand-off of record), final.gds,
+  kcal.lef (M7 obstructed only outside the three bands, checked by the layout check), kcal_slow.lib, kcal_fast.lib
+  and kcal_typ.lib (one corner a session, arcs checked), final.v and final_pg.v, final_ss.spef and final_ff.spef,
+  and handoff/kcal_func.sdc and handoff/kcal_shift.sdc with every budget resolved and read back in OpenSTA
+- the crossing tables and the clock-tree report of the release run, committed under runs/ beside their generators
+- `make latency` over drawn lane phases on the RTL and both netlists of the release run
 
-- slew, the `rtl` check, the shift port budgets and removal (runs R3 and R4, runs/signoff_3.rst)
-- hand-off views built by `make handoff`: final.odb (the hand-off of record), final.gds, kcal.lef (M7 obstructed
-  only outside the three bands, checked by the layout check), kcal_slow.lib, kcal_fast.lib and kcal_typ.lib (one
-  corner a session, arcs checked), final.v and final_pg.v, final_ss.spef and final_ff.spef, and handoff/kcal_func.sdc
-  and handoff/kcal_shift.sdc with every budget resolved and read back in OpenSTA, all in build/flow/
-- `make latency` over drawn lane phases on the RTL and both netlists (run on R1's netlists only)
-
-Open (signoff/pending has a row with its figure and cause):
-- hold: one scan link inside an estimator, 0.9 ps short at FF in both modes in run R4. A threshold-voltage swap of
-  its launching flop in the ECO stage is the next step
-- release 1.0 has not been run
+Open, and what stands in for it:
+- The SRAM macros have typical views only, so timing, power and IR drop through them are estimates until views at
+  SS and FF exist.
+- The hold margin at FF is 2.1 ps (a scan link in slot 0's correction pipeline). It is met, but a top that times
+  the block flat can read a few picoseconds worse than the block alone.
+- signoff's gatesim runs the bench at its default seed, so it sees one set of lane phases; `make latency` is the run
+  that draws them.
 
 ## Using it
 
