@@ -14,9 +14,10 @@ SPEF_FF ?= $(FLOW_DIR)/final_ff.spef
 include scripts/checks.mk
 include scripts/scan.mk
 include scripts/latency.mk
+include eco/eco.mk
 
 # SIGNOFF
-ci-signoff:
+ci-signoff: eco-src
 	signoff run signoff/kcal.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 ci-early: build/flow/4_place.odb
