@@ -3,7 +3,7 @@ THREADS ?= 8
 SIGNOFF_JOBS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all ci-signoff ci-early check-floorplan model bench signoff signoff-run handoff clean
+.PHONY: all ci-signoff ci-early check-floorplan model bench signoff signoff-run handoff handoff-flow clean
 
 all: handoff
 
@@ -28,9 +28,12 @@ check-floorplan: build/flow/4_place.odb
 
 # HAND-OFF AND FULL SIGN-OFF
 # The routed database, GDS, LEF abstract, netlists with and without supplies,
-# SPEF and Liberty at each corner and a stand-alone SDC for each mode, then
-# the full sign-off run in both modes and the project's own checks.
-handoff: final gds lef views sdc $(SPEF_SS) $(SPEF_FF) $(FLOW_DIR)/final.v $(FLOW_DIR)/final_pg.v
+# SPEF and Liberty at each corner and a stand-alone SDC for each mode. The
+# flow's rules build them for the frozen database in build/flow, and for
+# release 1.1, the frozen database with the ECO of eco/, in build/eco.
+handoff-flow: final gds lef views sdc $(SPEF_SS) $(SPEF_FF) $(FLOW_DIR)/final.v $(FLOW_DIR)/final_pg.v
+
+handoff: eco-handoff
 
 # A release run adds SIGNOFF_FLAGS=--record, which writes runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -38,11 +41,19 @@ SIGNOFF_FLAGS ?=
 signoff-run: handoff
 	signoff run signoff/kcal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full
 
-signoff: signoff-run checks scan-sim
+# The own checks of release 1.1, on the ECO's final database and netlist.
+.PHONY: eco-checks eco-cases
+eco-checks: eco-handoff
+	@$(ECO_FLOW) checks scan-sim latency-final
+
+eco-cases: eco-handoff
+	@$(ECO_FLOW) UNROUTED_ODB=$(FLOW_DIR)/6_groute.odb checks-cases scan-sim-case handoff-cases latency-cases
+
+signoff: signoff-run eco-checks
 
 # MODELS
 model:
 	$(MAKE) -C model
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/eco build/signoff

@@ -19,3 +19,50 @@ $(ECO_SRC)/stamp: $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.sv) $(ECO_PATCHES)
 	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
 	done
 	touch $@
+
+# RESYNTHESIS
+# The changed RTL goes through the frozen synthesis script, into its own
+# folder, by the same rules as the frozen netlist.
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
+  CHECKS_DIR=$(ECO_DIR)/checks LATENCY_DIR=$(ECO_DIR)/latency LATENCY_BENCH=$(ECO_SRC)/tb/kcal_tb.sv
+ECO_START ?= $(FLOW_DIR)/final.odb
+
+.PHONY: eco-synth eco-patch eco-handoff
+
+eco-synth: $(ECO_DIR)/1_synth.v
+
+$(ECO_DIR)/1_synth.v: $(ECO_SRC)/stamp FORCE
+	@$(ECO_MAKE) synth
+
+# FUNCTIONAL PATCH
+# The changed registers' cones are copied from the new netlist into the
+# routed database, with the spare cells, and routed again. The result stands
+# where the frozen flow keeps its routed database, so that the frozen hold
+# rounds, final stage and hand-off views run on it unchanged.
+eco-patch: $(ECO_DIR)/7_route.odb
+
+ECO_LIBERTY = $(FLOW_DIR)/lib/asap7sc7p5t_*_SS_*.lib
+ECO_MACRO_LIBERTY = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+$(ECO_DIR)/stamps/patch: $(ECO_DIR)/1_synth.v $(ECO_START) $(FLOW_DIR)/final.v FORCE
+	$(call stamp,flow/eco_diff.py flow/eco_patch.tcl flow/spare_plan.py flow/corners.tcl $(SDC_FUNC) \
+	  $(FLOW_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(ECO_START) $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.txt,$(DESIGN))
+
+$(ECO_DIR)/7_route.odb: $(ECO_DIR)/stamps/patch
+	@mkdir -p $(ECO_DIR)/logs
+	python3 flow/eco_diff.py --old $(FLOW_DIR)/1_synth.v --new $(ECO_DIR)/1_synth.v --placed $(FLOW_DIR)/final.v \
+	  --liberty $(wildcard $(ECO_LIBERTY)) --macro-liberty $(ECO_MACRO_LIBERTY) --out $(ECO_DIR)/patch \
+	  > $(ECO_DIR)/logs/eco_diff.log || { tail -5 $(ECO_DIR)/logs/eco_diff.log; exit 1; }
+	@cat $(ECO_DIR)/logs/eco_diff.log
+	ECO_START=$(ECO_START) ECO_CHAINS=$(FLOW_DIR)/scan_chains.txt FLOW_DIR=$(ECO_DIR) \
+	  $(OPENROAD) flow/eco_patch.tcl -log $(ECO_DIR)/logs/7_patch.log > /dev/null \
+	  || { tail -20 $(ECO_DIR)/logs/7_patch.log; exit 1; }
+	rm -f $(ECO_DIR)/7_route.spef
+
+# HOLD ROUNDS, FINAL STAGE AND HAND-OFF
+# The frozen rules run in the ECO's folder. The patched database is taken as
+# it stands, so that make does not try to build it from the new netlist.
+ECO_FLOW = $(ECO_MAKE) -o $(ECO_DIR)/7_route.odb
+
+eco-handoff: $(ECO_DIR)/7_route.odb
+	@$(ECO_FLOW) handoff-flow

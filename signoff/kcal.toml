@@ -2,10 +2,18 @@ include = "signoff/kcal.limits.toml"
 design = "design.json"
 patience = 4
 
+# Release 1.1 is the routed 1.0 database with the functional ECO of eco/,
+# so the netlist of record is the changed RTL's synthesis.
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "build/eco/1_synth.v"
+odb = "build/eco/final.odb"
+gds = "build/eco/final.gds"
+
+# FROZEN
+# The ECO starts from the final database of release 1.0.
+[frozen]
+start = "build/flow/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # MACROS
 [[macro]]
