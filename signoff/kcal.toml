@@ -102,3 +102,10 @@ reason = "test_mode bypasses the reset synchronizers so that the tester drives r
 scheme = "static"
 from = ["scan_en", "test_mode"]
 reason = "test controls that stay constant in functional operation and change only with the clocks stopped"
+
+# TONE PATH UNIT BENCH
+# The mutants check mutates only a flat copy of kcal, so this bench of row_gen catches no
+# drawn mutant. It still has to pass in the mutants and coverage checks.
+[[extra_bench]]
+top = "tone_tb"
+files = ["build/eco/src/tb/tone_tb.sv"]
