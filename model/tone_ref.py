@@ -83,8 +83,8 @@ def sweeps():
         0x250000,
         0x300000,               # one residual angle per lane, quadrant ties at lane 2
         0x080000,               # lane 0 rows on eighths of a turn, with quadrant ties
-        0x000001,               # smallest step
-        0xFFFFFF,               # largest step, wraps every sample
+        0x000001,               # one unit forward per sample
+        0xFFFFFF,               # one unit back per sample
     ]
     values += [rng.randrange(1, 1 << PHASE_BITS) for _ in range(8)]
     return values
