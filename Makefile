@@ -15,6 +15,7 @@ include scripts/checks.mk
 include scripts/scan.mk
 include scripts/latency.mk
 include eco/eco.mk
+include scripts/tone.mk
 
 # SIGNOFF
 ci-signoff: eco-src
@@ -43,7 +44,7 @@ signoff-run: handoff
 
 # The own checks of release 1.1, on the ECO's final database and netlist.
 .PHONY: eco-checks eco-cases
-eco-checks: eco-handoff
+eco-checks: eco-handoff eco-spares
 	@$(ECO_FLOW) checks scan-sim latency-final
 
 eco-cases: eco-handoff

@@ -66,3 +66,12 @@ ECO_FLOW = $(ECO_MAKE) -o $(ECO_DIR)/7_route.odb
 
 eco-handoff: $(ECO_DIR)/7_route.odb
 	@$(ECO_FLOW) handoff-flow
+
+# SPARE INVENTORY
+# Written from the final database; runs/ keeps the release's copy.
+.PHONY: eco-spares
+eco-spares: eco-handoff
+	@mkdir -p $(ECO_DIR)/checks
+	$(firstword $(OPENROAD)) -python -no_init scripts/spare_inventory.py $(ECO_DIR)/final.odb \
+	  --out $(ECO_DIR)/checks/spares.tsv > $(ECO_DIR)/checks/spares.log 2>&1; \
+	  status=$$?; grep -v "^OpenROAD\|^Features\|license" $(ECO_DIR)/checks/spares.log; exit $$status

@@ -429,28 +429,29 @@ foreach net [$block getNets] {
     dict set eco_nets $name $net
   }
 }
-set frozen_nets {}
+# The flags are set on the database objects, which the resizer reads, and
+# cleared again afterwards; the spare gates keep theirs.
+set held {}
 foreach net [$block getNets] {
-  if {![dict exists $eco_nets [$net getName]] && [$net getSigType] eq "SIGNAL"} {
-    lappend frozen_nets [$net getName]
+  if {![dict exists $eco_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
   }
 }
-set_dont_touch [get_nets $frozen_nets]
-set frozen_cells {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    lappend frozen_cells [$inst getName]
+  if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
   }
 }
-set_dont_touch [get_cells $frozen_cells]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 12
-unset_dont_touch [get_cells $frozen_cells]
-unset_dont_touch [get_nets $frozen_nets]
+foreach object $held {
+  $object setDoNotTouch 0
+}
 
 # LEGALIZATION
 # The frozen cells are locked, so only new cells move. A new cell keeps a site
@@ -511,8 +512,20 @@ global_route -end_incremental
 # The fill goes back before the router runs, as in the hold rounds, and the
 # trunk rule comes off the clock nets, whose routed trunks keep their width
 # and spacing (see the hold rounds in flow/eco.tcl).
+# global_connect passes over dont_touch cells, so the spares lose the flag
+# while their supply pins are joined.
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set spare_gates {}
+foreach inst $spares {
+  if {[$inst isDoNotTouch]} {
+    lappend spare_gates $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $spare_gates {
+  $inst setDoNotTouch 1
+}
 check_placement -verbose
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
