@@ -297,8 +297,8 @@ too. Registers marked "param" reset to the build's value.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4B430100
-     - constant
+     - 0x4B430101
+     - constant, [7:0] the minor release number
    * - 0x0001
      - ``CTRL``
      - RW
@@ -327,7 +327,8 @@ too. Registers marked "param" reset to the build's value.
      - 0
      - sticky: [3:0] lane N was reset, [7:4] lane N failed a marker, fill or
        underflow check, [8] search restarted by the hold timeout, [9]
-       ``cal_start`` ignored while a calibration ran
+       ``cal_start`` ignored while a calibration ran, [13:10] a clipped trim
+       was written into lane N's shadow set
    * - 0x0005
      - ``SETTLE``
      - RW
@@ -451,6 +452,15 @@ power-up leaves ``EVENTS[3:0]`` at 0. ``EVENTS[7:4]`` and ``EVENTS[8]`` are set 
 the checks and the hold timeout described in the block specification (Elastic
 buffers and deskew), and ``EVENTS[8]`` can already be set by the first search after
 power-up. ``EVENTS[9]`` is set by a ``cal_start`` that lands while ``STATUS[1]`` is 1.
+
+``EVENTS[10+N]`` is set on the core edge that writes a clipped trim into lane N's
+shadow set. A trim is clipped when the saturation to signed 10 bits changed it.
+For a calibration trim, (``CAL_PHASE`` * ``TRIM_SCALE``) >>> 12 then lies outside
+-512 to 511, and for an estimator trim the active trim plus its step lies outside
+that range. The bit is set even when the clipped value equals the one already in the
+shadow set. A host write to ``SHADOW_TRIM`` never sets it, whatever the value.
+Firmware reads these bits to find a bank at the end of its delay range. Which
+write reaches the shadow set when several meet is given under Shadow writes.
 
 ``CAL_OFFSET`` and ``CAL_AMPLITUDE`` of a lane are written as that lane's fit ends,
 and ``CAL_GAIN`` and ``CAL_PHASE`` of all lanes in the final step, so during a
@@ -609,6 +619,33 @@ first, wait for ``STATUS[3]`` to read 0, and then check ``w_err`` of each write.
 A host shadow write lands in the third core cycle after core sees the request,
 and the lock is tested in that cycle.
 
+``EVENTS[10+N]`` follows the trim that is actually written into lane N on an
+edge, so the same resolution decides it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Writes to lane N on one edge
+     - ``EVENTS[10+N]`` on that edge
+   * - host write of any field, not refused
+     - not set, even when the calibration or estimator trim that it drops was
+       clipped
+   * - calibration write (no host write to lane N)
+     - set if the calibration trim of lane N is clipped. An estimator write in
+       the same cycle is dropped and does not count.
+   * - estimator write alone
+     - set if the estimator trim of lane N is clipped
+   * - any write while ``STATUS[3]`` is 1
+     - not set. The host write is refused and the estimator block end is
+       dropped. The calibration write waits, and its bits are set on the edge
+       that finally writes it, lane by lane as in the rows above.
+
+The calibration writes the shadow set on the edge before ``cal_done`` rises (see
+Calibration). An estimator block end writes it on the fourth core edge after the
+edge that writes its ``EST_CORR``. Lane 0's trim never steps, so only a
+calibration sets ``EVENTS[10]``. A calibration trim dropped by a host write can
+still be computed from that lane's ``CAL_PHASE``.
+
 Calibration
 ~~~~~~~~~~~
 
@@ -635,7 +672,8 @@ or stops is the same for all eight slots. It is not tied to a frame boundary.
 ``realign``, because the marker checks use it at once.
 
 A W1C write to ``EVENTS`` and an event on the same bit in the same cycle leave the
-bit set.
+bit set. This holds for ``EVENTS[13:10]`` too, so a W1C write of bit 10+N that
+takes effect on the edge that writes a clipped trim into lane N leaves the bit set.
 
 Register writes that meet a running unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

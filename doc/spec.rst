@@ -44,6 +44,16 @@ errors in the background. ``swap_ctrl`` holds the shadow and active coefficient
 sets and the table half select. ``cfg_port`` and ``regfile`` serve the register
 port on the west edge.
 
+Release 1.1 adds one function. ``EVENTS[13:10]`` report a clipped trim written
+into a lane's shadow set, so that firmware can see a bank at the end of its delay
+range, and ``ID`` reads 0x4B430101. The 1.0 RTL in rtl/ is frozen, because the
+1.0 database is rebuilt from it. The 1.1 RTL is rtl/ with the release 1.1 patch
+of eco/ applied (``make eco-src``), and it reaches the routed 1.0 database by a
+functional ECO that copies the fan-in cone of every changed register. The change
+therefore adds registers beside existing ones, and of the existing registers only
+the read data register of ``regfile`` changes, for ``ID`` and the new ``EVENTS``
+bits (run record "RTL change of release 1.1").
+
 Clocks and modes
 ----------------
 
@@ -262,6 +272,15 @@ is a cycle in which deskew presents a frame's first samples to the slots
   the host writes any field of lane L, a calibration or estimator write to lane L
   is dropped whole (all three fields), and a calibration write drops an estimator
   write in the same way.
+* Each calibration and estimator trim carries a clip flag, set where the
+  saturation to 10 bits changed the trim. The flag is a register under the same
+  clock as its trim, in ``fit_unit`` beside each lane's trim result and in each
+  ``estimator`` beside its shadow trim output, so it always describes the trim
+  that it travels with. ``swap_ctrl`` forms each lane's clipped-trim write from
+  the selects that write the shadow trim, and ``regfile`` sets ``EVENTS[10+N]``
+  from it on the same edge. A write that the host or the lock drops reports
+  nothing, and a calibration write that waits for the lock reports on the edge
+  that takes it.
 * A table swap comes only from the host, after it has loaded a whole table into
   the shadow half. The table write queue is one entry deep (the write port
   register), because the handshake admits at most one write every two cycles and
