@@ -68,6 +68,9 @@ class CoefficientBank:
     nothing, an estimator write is dropped whole and requests nothing, and calibration results
     wait and are written once the commit is done. The table half select is separate: it flips
     only on a host table swap, after the write queue has drained, at a frame boundary.
+
+    events holds the EVENTS bits that the shadow writes set, bit 10 + N for a clipped trim
+    written into lane N.
     """
 
     def __init__(self):
@@ -78,38 +81,77 @@ class CoefficientBank:
         self.table_pending = False
         self.table_queue = 0
         self.calibration_queue = []
+        self.events = 0
+
+    def write_edge(self, host=None, steps=None, calibration=None, events_clear=0):
+        """Shadow writes that land on one core edge; returns the w_err of the host write.
+
+        host is (field, lane, value), steps the estimator's (offset, gain, trim) step of every
+        lane at a block end, and calibration the four lanes' results. Each lane takes one source,
+        host over calibration over estimator, and while the set is locked the host write fails,
+        the block end is dropped and the calibration waits. A W1C clear of EVENTS on the same edge
+        leaves a bit that the edge sets.
+        """
+        if calibration is not None:
+            self.calibration_queue.append(calibration)
+        error = 0
+        host_lane = None
+        if host is not None:
+            if self.coef_pending:
+                error = 1
+            else:
+                host_lane = host[1]
+        clipped = 0
+        request = False
+        if not self.coef_pending and self.calibration_queue:
+            results = self.calibration_queue.pop(0)
+            for lane, result in enumerate(results):
+                if lane == host_lane:
+                    continue
+                self.shadow["offset"][lane] = result["offset"]
+                self.shadow["gain"][lane] = result["gain"]
+                self.shadow["trim"][lane] = result["trim"]
+                if result["trim_clipped"]:
+                    clipped |= 1 << lane
+            request = True
+        elif not self.coef_pending and steps is not None:
+            for lane, (offset_step, gain_step, trim_step) in enumerate(steps):
+                if lane == host_lane:
+                    continue
+                trim = self.active["trim"][lane] + trim_step
+                self.shadow["offset"][lane] = saturate(self.active["offset"][lane] + offset_step, 16)
+                self.shadow["gain"][lane] = max(0, min(0xFFFF, self.active["gain"][lane] + gain_step))
+                self.shadow["trim"][lane] = saturate(trim, 10)
+                if saturate(trim, 10) != trim:
+                    clipped |= 1 << lane
+            request = any(any(step) for step in steps)
+        if host_lane is not None:
+            field, lane, value = host
+            self.shadow[field][lane] = value
+        if request:
+            self.coef_pending = True
+        self.events = (self.events & ~events_clear) | (clipped << 10)
+        return error
 
     def write_shadow(self, field, lane, value):
         """Host write; returns the w_err of the access."""
-        if self.coef_pending:
-            return 1
-        self.shadow[field][lane] = value
-        return 0
+        return self.write_edge(host=(field, lane, value))
 
-    def estimator_write(self, lane, offset_step, gain_step, trim_step):
-        """Shadow = active + step; request a swap only when a step is non-zero."""
-        if self.coef_pending:
-            return
-        self.shadow["offset"][lane] = saturate(self.active["offset"][lane] + offset_step, 16)
-        self.shadow["gain"][lane] = max(0, min(0xFFFF, self.active["gain"][lane] + gain_step))
-        self.shadow["trim"][lane] = saturate(self.active["trim"][lane] + trim_step, 10)
-        if offset_step or gain_step or trim_step:
-            self.coef_pending = True
+    def estimator_write(self, steps):
+        """Shadow = active + step for every lane; request a swap only when a step is non-zero."""
+        self.write_edge(steps=steps)
 
     def calibration_write(self, results):
         """The four lanes' results and one swap request, held while a swap is pending."""
-        self.calibration_queue.append(results)
-        self._calibration_drain()
+        self.write_edge(calibration=results)
+
+    def clear_events(self, mask):
+        """W1C write of EVENTS on an edge with no shadow write."""
+        self.write_edge(events_clear=mask)
 
     def _calibration_drain(self):
-        if self.coef_pending or not self.calibration_queue:
-            return
-        results = self.calibration_queue.pop(0)
-        for lane, result in enumerate(results):
-            self.shadow["offset"][lane] = result["offset"]
-            self.shadow["gain"][lane] = result["gain"]
-            self.shadow["trim"][lane] = result["trim"]
-        self.coef_pending = True
+        if not self.coef_pending and self.calibration_queue:
+            self.write_edge()
 
     def request_coef_swap(self):
         self.coef_pending = True
@@ -238,12 +280,19 @@ def calibration_results(records, phase_inc, trim_scale):
         amplitude = max(0, min(0xFFFF, round_half_up(amplitudes[lane])))
         trim = trim_from_phase(phase, trim_scale)
         results.append({"offset": offset, "gain": gain, "phase": phase,
-                        "amplitude": amplitude, "trim": trim})
+                        "amplitude": amplitude, "trim": trim,
+                        "trim_clipped": trim_clipped(phase, trim_scale)})
     return results
 
 
 def trim_from_phase(phase, trim_scale):
     return saturate((wrap(phase, 16) * wrap(trim_scale, 16)) >> 12, 10)
+
+
+def trim_clipped(phase, trim_scale):
+    """True where the saturation changed the trim, which sets EVENTS[10 + lane]."""
+    product = (wrap(phase, 16) * wrap(trim_scale, 16)) >> 12
+    return saturate(product, 10) != product
 
 
 # BACKGROUND ESTIMATOR
