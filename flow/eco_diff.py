@@ -2,8 +2,8 @@ import argparse
 import glob
 import hashlib
 import os
+import random
 import re
-import subprocess
 import sys
 
 sys.setrecursionlimit(200000)
@@ -21,7 +21,8 @@ def read_liberty(paths, macro_paths=()):
                 match = re.match(r"\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)", line)
                 if match:
                     name = match.group(1)
-                    cells[name] = {"outputs": set(), "inputs": set(), "state": False}
+                    cells[name] = {"outputs": set(), "inputs": set(), "state": False, "function": {}}
+                    pin = None
                     continue
                 if name is None:
                     continue
@@ -32,12 +33,15 @@ def read_liberty(paths, macro_paths=()):
                 match = re.match(r"\s*direction\s*:\s*\"?(\w+)\"?", line)
                 if match and pin is not None:
                     cells[name]["outputs" if match.group(1) == "output" else "inputs"].add(pin)
-                    pin = None
+                    continue
+                match = re.match(r"\s*function\s*:\s*\"(.*)\"", line)
+                if match and pin is not None:
+                    cells[name]["function"][pin] = match.group(1)
                     continue
                 if re.match(r"\s*(ff|latch|statetable)\s*\(", line) or "clock_gating_integrated_cell" in line \
                         or path in macro_paths:
                     cells[name]["state"] = True
-    cells["ASSIGN"] = {"outputs": {"Y"}, "inputs": {"A"}, "state": False}
+    cells["ASSIGN"] = {"outputs": {"Y"}, "inputs": {"A"}, "state": False, "function": {"Y": "A"}}
     return cells
 
 
@@ -156,6 +160,7 @@ class Design:
                     if pin in info["outputs"]:
                         self.driver[net] = (instance, bit)
         self.memo = {}
+        self.values = {}
 
     def cell_info(self, kind):
         if kind not in self.library:
@@ -244,33 +249,75 @@ def cell_function(kind):
     return re.sub(r"(x\d+(p\d+)?|xp\d+)(f)?$", "", base)
 
 
-# EQUIVALENCE OF CHANGED CONES
-# An endpoint whose cone differs in structure is proved equal or not by SAT
-# over the same leaves, with the cells' functions from Liberty.
-def cone(design, net, cells):
+# CHANGED CONES
+# An endpoint whose cone differs in structure is simulated in both netlists
+# on the same random leaf values with each cell's Liberty function. The
+# vectors come in blocks in which a leaf is 1 with probability 1/2, 1/8,
+# 7/8, 1/32, 31/32, 1/128 and 127/128, so that decoded addresses and rare
+# enables are met too. A differing bit marks the endpoint changed. Cones that
+# agree are taken as equal; the equivalence check of sign-off then proves the
+# patched netlist against the new one.
+BLOCK = 8192
+BIASES = [(1, 0), (1, 0), (3, 0), (3, 1), (5, 0), (5, 1), (7, 0), (7, 1)]
+VECTORS = BLOCK * len(BIASES)
+MASK = (1 << VECTORS) - 1
+
+
+def compile_function(text):
+    python = re.sub(r"\b([A-Za-z]\w*)\b", r"v['\1']", text)
+    python = python.replace("!", "~").replace("*", "&").replace("+", "|")
+    python = re.sub(r"\b1\b", "MASK", python)
+    return eval("lambda v: (" + python + ") & MASK", {"MASK": MASK})
+
+
+FUNCTIONS = {}
+
+
+def leaf_value(key):
+    generator = random.Random(int(hashlib.sha1(key.encode()).hexdigest(), 16))
+    value = 0
+    for index, (draws, high) in enumerate(BIASES):
+        block = (1 << BLOCK) - 1
+        for _ in range(draws):
+            word = generator.getrandbits(BLOCK)
+            block &= ~word if high else word
+        if high:
+            block = ~block & ((1 << BLOCK) - 1)
+        value |= block << (index * BLOCK)
+    return value
+
+
+def signature(design, net):
+    values = design.values
     stack = [net]
-    leaves = set()
-    seen = set()
     while stack:
-        current = stack.pop()
-        if current in seen:
+        current = stack[-1]
+        if current in values:
+            stack.pop()
             continue
-        seen.add(current)
-        if current not in design.driver or design.boundary(design.driver[current][0]):
-            if not current.startswith("1'"):
-                leaves.add(current)
-            continue
-        instance = design.driver[current][0]
-        cells.add(instance)
-        kind, pins = design.cells[instance]
-        for pin in design.cell_info(kind)["inputs"]:
-            if pin in pins:
-                stack.extend(pins[pin])
-    return leaves
-
-
-def identifier(text):
-    return "\\" + text + " "
+        if current in ("1'b0", "1'h0"):
+            values[current] = 0
+        elif current in ("1'b1", "1'h1"):
+            values[current] = MASK
+        elif current not in design.driver or design.boundary(design.driver[current][0]):
+            values[current] = leaf_value(leaf_key(design, current))
+        else:
+            instance, pin = design.driver[current]
+            kind, pins = design.cells[instance]
+            info = design.cell_info(kind)
+            inputs = [p for p in pins if p in info["inputs"]]
+            pending = [pins[p][0] for p in inputs if pins[p][0] not in values]
+            if pending:
+                stack.extend(pending)
+                continue
+            key = (kind, pin)
+            if key not in FUNCTIONS:
+                if pin not in info["function"]:
+                    raise SystemExit(f"eco diff: {kind} has no function for {pin}")
+                FUNCTIONS[key] = compile_function(info["function"][pin])
+            values[current] = FUNCTIONS[key]({p: values[pins[p][0]] for p in inputs})
+        stack.pop()
+    return values[net]
 
 
 def leaf_key(design, net):
@@ -278,92 +325,6 @@ def leaf_key(design, net):
         instance, pin = design.driver[net]
         return f"{instance}/{pin}"
     return net
-
-
-def write_cones(handle, module, design, nets, leaf_names):
-    cells = set()
-    leaves = set()
-    for net in nets:
-        leaves |= cone(design, net, cells)
-    handle.write(f"module {module}(")
-    ports = [leaf_names[leaf_key(design, leaf)] for leaf in sorted(leaves)]
-    outputs = [f"out{index}" for index in range(len(nets))]
-    handle.write(", ".join([f"in_{port}" for port in sorted(set(leaf_names.values()))] + outputs) + ");\n")
-    for port in sorted(set(leaf_names.values())):
-        handle.write(f"  input in_{port};\n")
-    for output in outputs:
-        handle.write(f"  output {output};\n")
-    local = {}
-
-    def wire(net):
-        if net == "1'b0" or net == "1'h0":
-            return "1'b0"
-        if net == "1'b1" or net == "1'h1":
-            return "1'b1"
-        if net in leaves:
-            return f"in_{leaf_names[leaf_key(design, net)]}"
-        if net not in local:
-            local[net] = f"w{len(local)}"
-            handle.write(f"  wire {local[net]};\n")
-        return local[net]
-
-    for index, net in enumerate(nets):
-        handle.write(f"  assign out{index} = {wire(net)};\n")
-    for instance in sorted(cells):
-        kind, pins = design.cells[instance]
-        connections = ", ".join(f".{pin}({wire(nets[0])})" for pin, nets in sorted(pins.items()) if nets)
-        handle.write(f"  {kind} {identifier(instance)}({connections});\n")
-    handle.write("endmodule\n")
-
-
-def prove(old, new, points, liberty, work):
-    names = {}
-    for design, nets in ((old, [old_net for old_net, _ in points]), (new, [new_net for _, new_net in points])):
-        for net in nets:
-            cone_cells = set()
-            for leaf in cone(design, net, cone_cells):
-                key = leaf_key(design, leaf)
-                names.setdefault(key, f"l{len(names)}")
-    verilog = os.path.join(work, "cones.v")
-    with open(verilog, "w") as handle:
-        write_cones(handle, "gold", old, [old_net for old_net, _ in points], names)
-        write_cones(handle, "gate", new, [new_net for _, new_net in points], names)
-        handle.write("module miter(" + ", ".join(f"in_{port}" for port in sorted(set(names.values())))
-                     + ", " + ", ".join(f"diff{index}" for index in range(len(points))) + ");\n")
-        for port in sorted(set(names.values())):
-            handle.write(f"  input in_{port};\n")
-        for index in range(len(points)):
-            handle.write(f"  output diff{index};\n  wire g{index}, n{index};\n")
-            handle.write(f"  assign diff{index} = g{index} ^ n{index};\n")
-        inputs = ", ".join(f".in_{port}(in_{port})" for port in sorted(set(names.values())))
-        handle.write(f"  gold u_gold({inputs}, " + ", ".join(f".out{i}(g{i})" for i in range(len(points))) + ");\n")
-        handle.write(f"  gate u_gate({inputs}, " + ", ".join(f".out{i}(n{i})" for i in range(len(points))) + ");\n")
-        handle.write("endmodule\n")
-    script = os.path.join(work, "prove.ys")
-    with open(script, "w") as handle:
-        for lib in liberty:
-            handle.write(f"read_liberty -ignore_miss_func {lib}\n")
-        handle.write(f"read_verilog {verilog}\nhierarchy -top miter\nflatten\nopt_clean\n")
-        for index in range(len(points)):
-            handle.write(f"log POINT {index}\nsat -prove diff{index} 0\n")
-    result = subprocess.run(["yosys", "-s", script], capture_output=True, text=True)
-    with open(os.path.join(work, "prove.log"), "w") as handle:
-        handle.write(result.stdout + result.stderr)
-    if result.returncode != 0:
-        raise SystemExit(f"eco diff: the equivalence run failed, see {work}/prove.log")
-    verdicts = {}
-    index = None
-    for line in result.stdout.splitlines():
-        match = re.match(r"POINT (\d+)", line)
-        if match:
-            index = int(match.group(1))
-        elif "SAT proof finished - no model found: SUCCESS" in line:
-            verdicts[index] = True
-        elif "SAT proof finished - model found: FAIL" in line:
-            verdicts[index] = False
-    if len(verdicts) != len(points):
-        raise SystemExit(f"eco diff: {len(points) - len(verdicts)} proofs gave no verdict, see {work}/prove.log")
-    return [verdicts[index] for index in range(len(points))]
 
 
 # PATCH
@@ -392,18 +353,17 @@ def main():
     new = Design(args.new, library)
     placed = Design(args.placed, library)
 
-    # Changed endpoints: new ones, and those whose cone differs and is not
-    # proved equal.
+    # Changed endpoints: new ones, and those whose cone differs in structure
+    # and in simulation.
     old_points = old.endpoints()
     new_points = new.endpoints()
     added = sorted(point for point in new_points if point not in old_points)
     removed = sorted(point for point in old_points if point not in new_points)
     candidates = sorted(point for point in new_points if point in old_points
                         and old.digest(old_points[point]) != new.digest(new_points[point]))
-    verdicts = prove(old, new, [(old_points[p], new_points[p]) for p in candidates], args.liberty, args.out) \
-        if candidates else []
-    changed = [point for point, equal in zip(candidates, verdicts) if not equal]
-    proved = [point for point, equal in zip(candidates, verdicts) if equal]
+    changed = [point for point in candidates
+               if signature(old, old_points[point]) != signature(new, new_points[point])]
+    agreed = [point for point in candidates if point not in changed]
     removed_cells = sorted({instance for instance, _ in removed if instance != "port"})
     added_cells = sorted({instance for instance, _ in added if instance != "port"})
     if removed_cells:
@@ -503,8 +463,8 @@ def main():
         handle.write(f"new registers: {len(added_cells)}\n")
         for instance in added_cells:
             handle.write(f"  new {instance}\n")
-        handle.write(f"cones of another structure: {len(candidates)}, proved equal {len(proved)}, "
-                     f"changed {len(changed)}\n")
+        handle.write(f"cones of another structure: {len(candidates)}, equal over {VECTORS} random vectors "
+                     f"{len(agreed)}, changed {len(changed)}\n")
         for instance, pin in changed:
             handle.write(f"  changed {instance}/{pin}\n")
         handle.write(f"cells copied from the new netlist: {len(created)}\n")
