@@ -7,6 +7,9 @@ ECO_SRC ?= $(ECO_DIR)/src
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
+# The ECO's own rules stand only in the top make. The frozen rules that it
+# calls run in a make of their own, with FLOW_DIR set to the ECO's folder.
+ifneq ($(FLOW_DIR),$(ECO_DIR))
 .PHONY: eco-src
 
 eco-src: $(ECO_SRC)/stamp
@@ -75,3 +78,4 @@ eco-spares: eco-handoff
 	$(firstword $(OPENROAD)) -python -no_init scripts/spare_inventory.py $(ECO_DIR)/final.odb \
 	  --out $(ECO_DIR)/checks/spares.tsv > $(ECO_DIR)/checks/spares.log 2>&1; \
 	  status=$$?; grep -v "^OpenROAD\|^Features\|license" $(ECO_DIR)/checks/spares.log; exit $$status
+endif
