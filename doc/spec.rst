@@ -991,6 +991,47 @@ its scan twin. The 12 reset-synchronizer flops keep their asynchronous clear and
 stay off the chains, because ASAP7 has no scan flop with one. Clock gates are ICG
 cells with SE on ``scan_en``.
 
+Functional ECO
+~~~~~~~~~~~~~~
+
+Release 1.1 changes the RTL after release 1.0 was signed off, and the change is
+taken on the routed 1.0 database rather than by a new closure. The 1.0 RTL and
+bench stay in rtl/ and tb/, so make still rebuilds the 1.0 database, and the
+change is a patch in eco/ that make applies to a copy. The ECO stage then runs as
+follows:
+
+* The patched RTL goes through the 1.0 synthesis script unchanged.
+* Every register, clock gate and macro input and every output port of the new
+  netlist is compared with the 1.0 netlist. A cone with the same structure is
+  unchanged. A cone of another structure (synthesis restructures a whole unit
+  whose RTL changed) is simulated in both netlists over 65,536 biased random
+  vectors, and a difference marks it changed. The sign-off equivalence check then
+  proves the result against the new netlist.
+* The cones of the new and changed registers are copied into the routed
+  database. A net of the new netlist whose structure the routed netlist already
+  has is taken from there, and each such net gets one new buffer for its new
+  loads. Gates that no longer reach a pin are removed.
+* A new flop becomes a scan flop, takes the clock leaf and scan enable of the
+  nearest flop behind the same clock gate or port, and follows that flop in its
+  chain, so chains stay within their domains.
+* Only new cells are sized, buffered and legalized, with every other cell locked
+  and every other net held. The nets whose pins changed lose their wires and are
+  routed again incrementally.
+* The 1.0 hold rounds, final stage and hand-off views then run on the patched
+  database, in build/eco.
+
+Spare cells
+~~~~~~~~~~~
+
+The same ECO places about 1% of the logic cells as spares for later metal-only
+changes. A group holds two inverters, a NAND2, a NOR2, an AOI21, an OAI21, a
+buffer and a scan flop, with a tie cell of its own. The groups are shared out
+among the units in proportion to each unit's cell area in the routed database,
+and each unit's groups stand at the centres of as many clusters of its cells.
+Inputs are tied low. The gates are dont_touch. The flop is left free, with its
+clock on the nearest ungated leaf, because a dont_touch flop stops the tree
+builder. The spares count in utilization.
+
 Area
 ----
 

@@ -101,13 +101,41 @@ foreach item $eco_cells {
   [$inst findITerm $pin] connect [patch_net $output]
   lappend new_cells $inst
 }
+set reused [dict create]
 foreach item $eco_cells {
   lassign $item name kind inputs
   set inst [$block findInst $name]
   foreach {pin token} $inputs {
-    [$inst findITerm $pin] connect [patch_net $token]
+    set net [patch_net $token]
+    [$inst findITerm $pin] connect $net
+    if {[string index $token 0] eq "@"} {
+      dict lappend reused [$net getName] [$inst findITerm $pin]
+    }
   }
 }
+
+# BUFFERS ON REUSED NETS
+# A net of the frozen database that feeds new gates gets one new buffer for
+# all of them. Without it, the decoded address nets of the register read mux
+# each took up to 30 new loads on their first inverter (455 ps of slew in the
+# first trial), and the resizer could not split them, since their frozen
+# loads may not move.
+set buffer_count 0
+dict for {name iterms} $reused {
+  set count [llength $iterms]
+  set kind [expr {$count <= 3 ? "BUFx2_ASAP7_75t_R" : ($count <= 12 ? "BUFx4_ASAP7_75t_R" : "BUFx8_ASAP7_75t_R")}]
+  set buffer [odb::dbInst_create $block [$db findMaster $kind] "eco11_buf_$buffer_count"]
+  set fed [odb::dbNet_create $block "eco11_buf_${buffer_count}_Y"]
+  incr buffer_count
+  [$buffer findITerm A] connect [$block findNet $name]
+  [$buffer findITerm Y] connect $fed
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $fed
+  }
+  lappend new_cells $buffer
+}
+puts "eco patch: $buffer_count buffers on nets of the frozen database"
 
 # ENDPOINTS
 set loose {}
@@ -418,40 +446,60 @@ foreach line [split [string trim [read $f]] "\n"] {
 close $f
 puts "eco patch: [llength $spares] spare cells with their tie cells"
 
-# REPAIR OF THE NEW NETS
-# Only nets that the patch made or changed may take buffers, and no cell of
-# the frozen database may be resized.
-set eco_nets [dict create]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $pin_sets $name]
-      || [dict get $pin_sets $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getId}]]} {
-    dict set eco_nets $name $net
-  }
-}
-# The flags are set on the database objects, which the resizer reads, and
-# cleared again afterwards; the spare gates keep theirs.
+# REPAIR OF THE NEW LOGIC
+# Only nets driven by new gates may take buffers, and only new gates may be
+# resized: every other cell and net is held by its dont_touch flag, which the
+# resizer reads, and the flags are cleared again afterwards (the spare gates
+# keep theirs). The flops are not resized, since scan flops are not in the
+# resizer's cell list.
 set held {}
+set new_names [dict create]
+foreach inst $new_cells {
+  dict set new_names [$inst getName] 1
+}
 foreach net [$block getNets] {
-  if {![dict exists $eco_nets [$net getName]] && ![$net isDoNotTouch]} {
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {($driver eq "NULL" || ![dict exists $new_names [$driver getName]]) && ![$net isDoNotTouch]} {
     $net setDoNotTouch 1
     lappend held $net
   }
 }
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+  if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch] && [$inst findITerm SI] eq "NULL"} {
     $inst setDoNotTouch 1
     lappend held $inst
   }
 }
 estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+set new_pins [get_pins -of_objects [get_cells eco11_*]]
+foreach delay {max min} {
+  set worst [lindex [find_timing_paths -path_delay $delay -through $new_pins -sort_by_slack -group_path_count 1] 0]
+  puts "eco patch: worst $delay slack through the new gates [format %.1f [get_property $worst slack]] ps before repair (estimate)"
+}
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 12
+repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_gate_cloning
 foreach object $held {
   $object setDoNotTouch 0
 }
+
+# TIMING OF THE NEW LOGIC
+# On placement estimates, which read the frozen paths worse than their
+# extracted timing; the hold rounds and sign-off judge the routed block.
+set new_pins [get_pins -of_objects [get_cells eco11_*]]
+report_checks -path_delay max -through $new_pins -group_path_count 20 -format full_clock_expanded -digits 1 \
+  > $reports_dir/new_paths_setup.txt
+report_checks -path_delay min -through $new_pins -group_path_count 20 -format full_clock_expanded -digits 1 \
+  > $reports_dir/new_paths_hold.txt
+foreach delay {max min} {
+  set worst [lindex [find_timing_paths -path_delay $delay -through $new_pins -sort_by_slack -group_path_count 1] 0]
+  puts "eco patch: worst $delay slack through the new gates [format %.1f [get_property $worst slack]] ps (estimate)"
+}
+report_check_types -max_slew -max_capacitance -violators > $reports_dir/electrical.txt
 
 # LEGALIZATION
 # The frozen cells are locked, so only new cells move. A new cell keeps a site
@@ -500,6 +548,39 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# The router keeps the wires of untouched nets, and in the first trial 1,483
+# shorts and spacing faults between such wires on M2 and the new cells stayed
+# through 64 passes. A net whose M1 or M2 wires cross a new cell is therefore
+# routed again too, found from a copy of the database in a session of its own.
+# Its pin is taken off and put back, so that the incremental global route
+# gives it new guides.
+set new_list [open $reports_dir/new_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    puts $new_list [$inst getName]
+  }
+}
+close $new_list
+write_db $out/7_placed.odb
+exec -ignorestderr openroad -python -no_init flow/eco_overlap.py $out/7_placed.odb \
+  $reports_dir/new_cells.txt $reports_dir/overlap_nets.txt >@ stdout
+set f [open $reports_dir/overlap_nets.txt]
+set crossing 0
+foreach name [split [string trim [read $f]] "\n"] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $touched $name]} {
+    continue
+  }
+  dict set touched $name $net
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr crossing
+}
+close $f
+puts "eco patch: $crossing more nets cross the new cells"
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -532,7 +613,30 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
 }
-detailed_route -output_drc $reports_dir/drc.rpt -verbose 1
+write_db $out/7_patch.odb
+
+# The router can stop on a pin of an untouched cell that finds no access
+# point (DRT-1231, at 30% of the first pass in the first trial). The wires of
+# that cell's nets are then destroyed and the route run again, at most five
+# times.
+for {set attempt 1} {$attempt <= 5} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports_dir/drc.rpt -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 5 || ![regexp {Pin (\S+)/(\S+) does not have access point} $text -> name pin]} {
+    error "eco patch: detailed route failed: $message"
+  }
+  puts "eco patch: route attempt $attempt stopped on $name/$pin"
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 
 # RECORD
 set f [open $reports_dir/removed.txt w]
