@@ -47,7 +47,7 @@ signoff-run: handoff
 eco-checks: eco-handoff eco-spares
 	@$(ECO_FLOW) checks scan-sim latency-final
 
-eco-cases: eco-handoff
+eco-cases: eco-handoff eco-spares-case
 	@$(ECO_FLOW) UNROUTED_ODB=$(FLOW_DIR)/6_groute.odb checks-cases scan-sim-case handoff-cases latency-cases
 
 signoff: signoff-run eco-checks

@@ -48,7 +48,7 @@ ECO_LIBERTY = $(FLOW_DIR)/lib/asap7sc7p5t_*_SS_*.lib
 ECO_MACRO_LIBERTY = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 $(ECO_DIR)/stamps/patch: $(ECO_DIR)/1_synth.v $(ECO_START) $(FLOW_DIR)/final.v FORCE
-	$(call stamp,flow/eco_diff.py flow/eco_patch.tcl flow/spare_plan.py flow/corners.tcl $(SDC_FUNC) \
+	$(call stamp,flow/eco_diff.py flow/eco_patch.tcl flow/eco_overlap.py flow/spare_plan.py flow/corners.tcl $(SDC_FUNC) \
 	  $(FLOW_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(ECO_START) $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.txt,$(DESIGN))
 
 $(ECO_DIR)/7_route.odb: $(ECO_DIR)/stamps/patch
@@ -78,4 +78,18 @@ eco-spares: eco-handoff
 	$(firstword $(OPENROAD)) -python -no_init scripts/spare_inventory.py $(ECO_DIR)/final.odb \
 	  --out $(ECO_DIR)/checks/spares.tsv > $(ECO_DIR)/checks/spares.log 2>&1; \
 	  status=$$?; grep -v "^OpenROAD\|^Features\|license" $(ECO_DIR)/checks/spares.log; exit $$status
+
+# The inventory on a copy with one spare gate gone and one left touchable.
+.PHONY: eco-spares-case
+eco-spares-case: eco-handoff
+	@mkdir -p $(ECO_DIR)/checks/cases
+	$(firstword $(OPENROAD)) -python -no_init tests/cases/spares_bad.py $(ECO_DIR)/final.odb \
+	  $(ECO_DIR)/checks/cases/spares_bad.odb > $(ECO_DIR)/checks/cases/spares_bad_edit.log 2>&1 \
+	  || { tail -5 $(ECO_DIR)/checks/cases/spares_bad_edit.log; exit 1; }
+	! $(firstword $(OPENROAD)) -python -no_init scripts/spare_inventory.py $(ECO_DIR)/checks/cases/spares_bad.odb \
+	  --out $(ECO_DIR)/checks/cases/spares_bad.tsv > $(ECO_DIR)/checks/cases/spares_bad.log 2>&1
+	@for miss in "spare group u_regfile_0 holds" "spare_u_regfile_0_3 is not dont_touch"; do \
+	  grep -q "FAIL: $$miss" $(ECO_DIR)/checks/cases/spares_bad.log || { echo "bad spares not caught: $$miss"; exit 1; }; \
+	done
+	@echo "the spare inventory failed on its bad input"
 endif

@@ -615,27 +615,28 @@ foreach net [$block getNets] {
 }
 write_db $out/7_patch.odb
 
-# The router can stop on a pin of an untouched cell that finds no access
-# point (DRT-1231, at 30% of the first pass in the first trial). The wires of
-# that cell's nets are then destroyed and the route run again, at most five
-# times.
-for {set attempt 1} {$attempt <= 5} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports_dir/drc.rpt -verbose 1} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} {
+# DETAILED ROUTE
+# In a session of its own for each attempt, from the saved database. The
+# router can stop on a pin of an untouched cell that finds no access point
+# (DRT-1231, at 30% of the first pass in the first trial); that cell's nets
+# are then freed and the route starts again. A second route in the same
+# session kept the stopped pass's partial wires and 1,483 faults with them.
+file delete $reports_dir/freed_cells.txt
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  set log $out/logs/7_route_$attempt.log
+  if {![catch {exec -ignorestderr openroad -exit -no_init -threads $::env(THREADS) flow/eco_route.tcl -log $log > /dev/null} message]} {
     break
   }
-  if {$attempt == 5 || ![regexp {Pin (\S+)/(\S+) does not have access point} $text -> name pin]} {
-    error "eco patch: detailed route failed: $message"
+  set f [open $log]
+  set text [read $f]
+  close $f
+  if {$attempt == 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $text -> name pin]} {
+    error "eco patch: detailed route failed, see $log: $message"
   }
   puts "eco patch: route attempt $attempt stopped on $name/$pin"
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  set f [open $reports_dir/freed_cells.txt a]
+  puts $f $name
+  close $f
 }
 
 # RECORD
@@ -649,4 +650,3 @@ foreach inst $spares {
   puts $f "[$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
 }
 close $f
-write_db $out/7_route.odb
