@@ -48,7 +48,7 @@ ECO_LIBERTY = $(FLOW_DIR)/lib/asap7sc7p5t_*_SS_*.lib
 ECO_MACRO_LIBERTY = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 $(ECO_DIR)/stamps/patch: $(ECO_DIR)/1_synth.v $(ECO_START) $(FLOW_DIR)/final.v FORCE
-	$(call stamp,flow/eco_diff.py flow/eco_patch.tcl flow/eco_overlap.py flow/spare_plan.py flow/corners.tcl $(SDC_FUNC) \
+	$(call stamp,flow/eco_diff.py flow/eco_patch.tcl flow/eco_overlap.py flow/eco_route.tcl flow/spare_plan.py flow/corners.tcl $(SDC_FUNC) \
 	  $(FLOW_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(ECO_START) $(FLOW_DIR)/final.v $(FLOW_DIR)/scan_chains.txt,$(DESIGN))
 
 $(ECO_DIR)/7_route.odb: $(ECO_DIR)/stamps/patch
