@@ -79,6 +79,13 @@ eco-spares: eco-handoff
 	  --out $(ECO_DIR)/checks/spares.tsv > $(ECO_DIR)/checks/spares.log 2>&1; \
 	  status=$$?; grep -v "^OpenROAD\|^Features\|license" $(ECO_DIR)/checks/spares.log; exit $$status
 
+# FROZEN TABLE
+# Written from the ECO's removed gates into the committed configuration part,
+# after a change of the ECO: the frozen check fails until it is renewed.
+.PHONY: eco-frozen
+eco-frozen: $(ECO_DIR)/7_route.odb
+	python3 flow/eco_frozen.py $(ECO_DIR)/reports/patch/removed.txt signoff/kcal_eco.toml
+
 # The inventory on a copy with one spare gate gone and one left touchable.
 .PHONY: eco-spares-case
 eco-spares-case: eco-handoff

@@ -25,7 +25,11 @@ UNITS = [
     ("u_regfile", "register file", "#8fd14f"),
     ("u_cfg_port", "register port", "#d6f5a3"),
     ("clock", "clock, reset, scan, I/O", "#8c8c8c"),
+    ("eco", "ECO gates and buffers", "#00e5ff"),
+    ("spare", "spare cells", "#ffffff"),
 ]
+# Cells that the functional ECO and the spare groups add, by their names.
+ADDED_CELLS = (("eco", re.compile(r"^eco\d+_")), ("spare", re.compile(r"^spare_")))
 RESET_UNITS = ("g_lane_reset", "u_cfg_reset", "u_core_reset")
 CLOCK_CELLS = re.compile(r"^(clkbuf|clkload|delaybuf|core_clk_|lane\d_clk_|scan_enable_|scan_in_buffer|scan_out_|"
                          r"input\d|output\d|cfg_rst_n_|rst_n_)")
@@ -114,6 +118,8 @@ def main():
             continue
         elif CLOCK_CELLS.match(name):
             clock.append(inst)
+        elif any(pattern.match(name) for _, pattern in ADDED_CELLS):
+            unit[name] = next(kind for kind, pattern in ADDED_CELLS if pattern.match(name))
         elif unit_of(name.replace("\\", "")):
             unit[name] = unit_of(name.replace("\\", ""))
         else:

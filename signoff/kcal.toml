@@ -1,4 +1,4 @@
-include = "signoff/kcal.limits.toml"
+include = ["signoff/kcal.limits.toml", "signoff/kcal_eco.toml"]
 design = "design.json"
 patience = 4
 
@@ -10,10 +10,9 @@ odb = "build/eco/final.odb"
 gds = "build/eco/final.gds"
 
 # FROZEN
-# The ECO starts from the final database of release 1.0.
-[frozen]
-start = "build/flow/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
+# The ECO starts from the final database of release 1.0. Its [frozen] table
+# stands in signoff/kcal_eco.toml, which flow/eco_frozen.py writes from the
+# ECO's list of removed gates.
 
 # MACROS
 [[macro]]
