@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -82,8 +83,12 @@ def main():
         print(f"  {unit}: {count}")
     for failure in failures:
         print(f"FAIL: {failure}")
-    sys.exit(1 if failures else 0)
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":
-    main()
+    # openroad -python turns every SystemExit into status 1, as in the layout
+    # checks, so the status is handed to the shell directly.
+    status = main()
+    sys.stdout.flush()
+    os._exit(status)

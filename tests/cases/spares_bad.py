@@ -1,3 +1,4 @@
+import os
 import sys
 
 import odb
@@ -11,8 +12,13 @@ block = db.getChip().getBlock()
 removed = block.findInst("spare_u_regfile_0_2")
 cleared = block.findInst("spare_u_regfile_0_3")
 if removed is None or cleared is None:
-    raise SystemExit("spares_bad: the spare group spare_u_regfile_0 is not in the database")
+    print("spares_bad: the spare group spare_u_regfile_0 is not in the database")
+    sys.stdout.flush()
+    os._exit(1)
+removed.setDoNotTouch(False)
 odb.dbInst.destroy(removed)
 cleared.setDoNotTouch(False)
 odb.write_db(db, target)
 print("removed spare_u_regfile_0_2, cleared dont_touch on spare_u_regfile_0_3")
+sys.stdout.flush()
+os._exit(0)
