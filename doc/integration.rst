@@ -15,6 +15,26 @@ DEF, netlists, LEF, Liberty views and SDCs (equal checksums), and its sign-off r
 gave the same figures, so they hold for the release. Figures that rest on the SRAM
 macros' typical-only views (timing through a macro, power, IR drop) are estimates.
 
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO of the routed 1.0 database, so the macro keeps
+its outline, ports, pin shapes and pin order, and no 1.0 cell moved (the frozen
+check of sign-off). What changes for the top:
+
+* ``ID`` reads 0x4B430101, and ``EVENTS[13:10]`` report a clipped trim written
+  into a lane's shadow set (interface specification, register map).
+* 666 spare cells in 74 groups (runs/spares_1_1.tsv) are in the core, for
+  metal-only changes after tape-out. Each group holds two inverters, a NAND2, a
+  NOR2, an AOI21, an OAI21, a buffer, a scan flop and its tie cell.
+* Scan chains 8, 9 and 10 hold 729, 738 and 729 flops (one, nine and one more
+  than in 1.0). The other chains are unchanged.
+* Every hand-off view is rebuilt from the 1.1 database by ``make handoff`` in
+  build/eco/.
+
+The tables below give the 1.0 figures unless they name release 1.1. The 1.1
+figures stand in runs/release_1_1.rst.
+
 Pins
 ----
 

@@ -568,7 +568,7 @@ set f [open $reports_dir/overlap_nets.txt]
 set crossing 0
 foreach name [split [string trim [read $f]] "\n"] {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [dict exists $touched $name]} {
+  if {$net eq "NULL" || [dict exists $touched $name] || [$net getNonDefaultRule] ne "NULL"} {
     continue
   }
   dict set touched $name $net
@@ -590,9 +590,13 @@ puts "eco patch: [dict size $touched] nets to route again"
 global_route -end_incremental
 
 # ROUTE
-# The fill goes back before the router runs, as in the hold rounds, and the
-# trunk rule comes off the clock nets, whose routed trunks keep their width
-# and spacing (see the hold rounds in flow/eco.tcl).
+# The fill goes back before the router runs, as in the hold rounds. The
+# trunk rule comes off only the nets that are routed again (see the hold
+# rounds in flow/eco.tcl). Taken off every net in run D1, it left 23 trunk
+# nets that the router had ripped up in its repair passes open or partly
+# extracted at sign-off, with no fault in the router's own count, so the
+# untouched trunks keep it, and a trunk that crosses a new cell is not routed
+# again for that.
 # global_connect passes over dont_touch cells, so the spares lose the flag
 # while their supply pins are joined.
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
@@ -608,11 +612,14 @@ foreach inst $spare_gates {
   $inst setDoNotTouch 1
 }
 check_placement -verbose
-foreach net [$block getNets] {
+set ruled 0
+dict for {name net} $touched {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
+    incr ruled
   }
 }
+puts "eco patch: trunk rule taken off $ruled of the nets routed again"
 write_db $out/7_patch.odb
 
 # DETAILED ROUTE

@@ -211,11 +211,14 @@ def main():
                if cells.get(verilog_name(name).rstrip(), "")[:3] != "SDF"]
     if missing:
         fail(f"{len(missing)} chain flops are not scan flops of the netlist, first {missing[0]}")
+    # Spare flops stay off the chains, with their inputs tied, until a
+    # metal-only change takes one.
     in_chains = sum(chain["length"] for chain in chains.values())
-    scan_flops = sum(1 for cell in cells.values() if cell.startswith("SDF"))
+    spares = sum(1 for name, cell in cells.items() if cell.startswith("SDF") and name.startswith("spare_"))
+    scan_flops = sum(1 for cell in cells.values() if cell.startswith("SDF")) - spares
     if in_chains != scan_flops:
-        fail(f"the chains hold {in_chains} flops and the netlist has {scan_flops} scan flops")
-    print(f"netlist: {len(cells)} cells, {scan_flops} scan flops in {CHAINS} chains")
+        fail(f"the chains hold {in_chains} flops and the netlist has {scan_flops} scan flops, spares aside")
+    print(f"netlist: {len(cells)} cells, {scan_flops} scan flops in {CHAINS} chains, {spares} spare flops")
     for number, chain in chains.items():
         print(f"chain {number:2d} {chain['domain']:12s} length {chain['length']:5d} inversions {chain['inversions']}")
 
