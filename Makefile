@@ -1,5 +1,5 @@
 # Kolinsky-CAL block build
-THREADS ?= 8
+THREADS ?= 6
 SIGNOFF_JOBS ?= 8
 export TMPDIR := /tmp
 

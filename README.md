@@ -7,77 +7,77 @@ calibrates the banks with a CORDIC Givens QR solver at startup and with four bac
 one flat ASAP7 level with four capture records (`fakeram7_128x64`) and eight INL tables (`fakeregfile_128x64`).
 The level is flat, so the timing that signoff reports is the flat timing of the block.
 
-![Routed kcal](runs/route.png)
+![Routed kcal, release 1.1 ECO](runs/route.png)
 
-The picture is the routed database of release 1.0 (runs/release_1_0.rst), drawn by scripts/layout_picture.py with
-the cells coloured by unit, the twelve macros and the three reserved M7 bands outlined, and the supply mesh left out.
-Each lane column holds its two table macros stacked at its west edge, the record macros stand in one stack at the
-east edge, and the register port is on the west edge.
+The picture is the routed database of the release 1.1 ECO, development run D1 (runs/signoff_1_1_d1.rst), drawn by
+scripts/layout_picture.py with the cells coloured by unit, the ECO's gates and buffers in cyan, the spare cells in
+white, the twelve macros and the three reserved M7 bands outlined, and the supply mesh left out. Each lane column
+holds its two table macros stacked at its west edge, the record macros stand in one stack at the east edge, and the
+register port is on the west edge. runs/route_1_0.png is release 1.0.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `d67b198`, and the block is **signed off** in `func` and `shift`: its release run gave
-SIGNOFF PASS with the release bars (29 checks passed). The figures below come from that run (runs/release_1_0.rst):
-a clean clone of `d67b198` with build/ empty, `make signoff THREADS=6 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` (SIGNOFF
-PASS, 28 checks, then `make checks scan-sim`), and `signoff run signoff/kcal.toml --release` on its outputs. Later
-commits change only documents and run records. The RTL is frozen at `ed4054d`. Timing, power and IR drop through the
-SRAM macros rest on their typical-only views with a 10% derate, so those figures are estimates.
+**Release 1.0** is commit `d67b198` and is **signed off** in `func` and `shift` (runs/release_1_0.rst). Its commit
+rebuilds it.
 
-| target (requirements) | bar | measured | run |
+**Release 1.1 is not released and not signed off.** It adds trim-clip event bits (`EVENTS[13:10]`, `ID`
+0x4B430101), taken as a scripted functional ECO on the routed 1.0 database, with about 1% spare cells for later
+metal-only changes, and a unit bench of the solver's tone path. The 1.0 RTL and bench stay in rtl/ and tb/; the
+change is eco/kcal_1_1_rtl.patch and eco/kcal_1_1_tb.patch, which make applies to a copy in build/eco/src. The
+figures below come from development run D1: the 1.0 database built from an empty build/ with `make final
+THREADS=6` (checksums equal to a second build from an empty folder), then the ECO stage, hold rounds, hand-off views,
+`signoff run signoff/kcal.toml -j 8 --record` and the own checks. The ECO stage ran the scripts of commit `6f95fac`,
+and sign-off the configuration of `69225bd` (runs/signoff_1_1_d1.rst). D1 gave SIGNOFF FAIL: parasitics, routing, lvs and drc fail on 23 clock trunk
+nets that the ECO's route left open. The cause is found and a fix is committed but was not run through
+(signoff/pending). The clean rebuild of release 1.1 (`make signoff` from an empty build/) and the release run were not
+run. Timing, power and IR drop through the SRAM macros rest on their typical-only views, so those figures are
+estimates.
+
+| target (requirements) | bar | release 1.0 | run D1 (1.1 ECO) |
 |---|---|---|---|
-| core clock 1.0625 GHz, lanes 531.25 MHz, cfg 125 MHz at SS and FF with 5% OCV and extracted parasitics | no negative slack in `func` and `shift` | setup +16.5 ps (SS, `func`); hold +2.1 ps (FF, both modes), +9.5 ps (SS), +5.6 ps (TT); removal in `shift` +3.7 ps (FF); every item met at SS, TT and FF | signoff slack |
-| slew, capacitance | Liberty and SDC limits | met; clock-pin slew at most 29.9 ps at TT | signoff electrical, clocks |
-| throughput | 8 samples per core cycle | 8 | bench `workload` |
-| solver (solve cycles x solver cells) | at most 540,000 | 173,848 x 3 = 521,544 | bench `calibration` |
-| latency, lane pin to output pin | at most 25 core cycles, equal on every lane, within one cycle across power-ups | at most 21 from a lane's own pins; equal on every lane and within one cycle in 1000 RTL draws of the lane phases and 100 draws on each of the synthesized and final netlists | bench `latency`, signoff gatesim, `make latency` |
-| size | about 50,000 instances (an estimate) | 58,451 logic cells in synthesis at `SOLVER_CELLS` = 3 (signoff's count); 71,086 cells placed, without fill and taps | signoff size and placement |
-| outline | 1.6:1, long edges north and south, 52% utilization | die 210.384 x 131.490 um (27,663 um2, 1.600:1); 51.92% of the 207.684 x 128.790 um core | signoff placement, own layout check |
-| SLVT share | at most 28% of cells | 0% | own layout check |
-| M7 | a third of M7 left to the top in three bands | no shape in the bands, no signal above M7; the LEF abstract leaves the bands free | own layout check, LEF check |
-| static IR drop | 2% per rail | 1.33% worst rail, VSS (estimate: typical-only macro power) | signoff ir |
-| clock trees | 80 ps skew, 350 ps (within 25 ps) insertion from the pin at SS, core and each lane; SRAM clocks no later than their drivers | core 42.8 ps, 339.6 ps; lanes 5.7 to 10.6 ps, 347.2 to 349.1 ps; every SRAM clock pin ahead of its drivers (runs/clock_tree.rst) | own clock-tree report |
-| crossings | 700 ps and spread under 150 ps at both corners, table clean | clean at SS and FF: 436 paths in the six planned clock pairs, bus arrival at most 512.4 ps (SS) and 245.2 ps (FF), spread at most 97.9 ps (runs/crossings_ss.rst, runs/crossings_ff.rst) | own crossing table, signoff crossings |
-| scan | 16 chains, shift through every chain | 16 chains, all pass on the final netlist | `make scan-sim` |
-| reset | no control output unknown after reset (four-state) | none unknown | `make check-reset-xcheck` |
-| routing, DRC, LVS | clean | router and signoff's rule check: none; kit deck on the GDS: none outside the rules that stock blocks break; lvs passes | signoff routing, drc, lvs |
-| `rtl` | final netlist equal to the RTL | every register's next state proved equal (synthesis keeps state machines and ROM registers as written) | signoff rtl |
-| power | sustained workload on the final netlist | 134.16 mW, 102.74 mW of it in the macros (estimate: typical-only macro views) | signoff power |
-| mutants, coverage | signoff's bars | 26 of 30 (bar 26) and 19 of 20; 98.8% of lines, 98.0% of branches | signoff mutants, coverage |
-| sign-off | SIGNOFF PASS in `func` and `shift` | SIGNOFF PASS, release bars included; signoff/pending is empty | signoff, runs/signoff.csv |
+| core clock 1.0625 GHz, lanes 531.25 MHz, cfg 125 MHz at SS and FF with 5% OCV and extracted parasitics | no negative slack in `func` and `shift` | setup +16.5 ps (SS), hold +2.1 ps (FF) | D1_SLACK |
+| slew, capacitance | Liberty and SDC limits | met | D1_ELECTRICAL |
+| throughput, solver, latency | 8 samples a cycle; solve cycles x cells at most 540,000; latency at most 25 cycles, equal on every lane, within one cycle across power-ups | 8; 521,544; 21 | 8; 173,848 x 3 = 521,544; 21 in the bench, D1_LATENCY |
+| outline, utilization | 1.6:1, 52% (own check, within a point) | 210.384 x 131.490 um, 51.92% | outline, pins and pin order unchanged (frozen check); 52.37% with the spares |
+| SLVT share, M7 bands | at most 28%; no shape in the bands, no signal above M7 | 0%; met | 0%; met |
+| static IR drop | 2% per rail | 1.33% (estimate) | D1_IR |
+| clock trees | 80 ps skew, 350 ps (within 25 ps) insertion, core and each lane; SRAM clocks no later than their drivers | core 42.8 ps, 339.6 ps | D1_TREES |
+| crossings | 700 ps, spread under 150 ps at SS and FF, table clean | clean; 512.4 ps, 97.9 ps | clean: 436 paths in the six planned pairs, at most 512.3 ps (SS) and 245.2 ps (FF), spread at most 97.9 ps |
+| scan, reset | 16 chains shift; no control output unknown after reset | pass | 16 chains pass (spare flops off the chains); reset run passes |
+| equiv, rtl | final netlist equal to the resynthesized netlist and to the RTL | rtl passes | both pass |
+| frozen | no 1.0 cell moved, ports, pins, pin order, outline | not applicable | passes: 250 dead gates removed, each listed under except |
+| spares | about 1% of the logic cells, by unit area, tied, gates dont_touch | none | 666 cells in 74 groups, 592 spares for 59,073 unit cells (runs/spares_1_1.tsv) |
+| routing, DRC, LVS | clean | clean | **fail** on the trunk nets (signoff/pending) |
+| power | sustained workload | 134.16 mW (estimate) | D1_POWER |
+| mutants, coverage | signoff's bars | 26 of 30, 19 of 20; 98.8%, 98.0% | 26 of 30, 19 of 20; 98.9% of lines, 98.3% of branches |
+| sign-off | SIGNOFF PASS in `func` and `shift` | SIGNOFF PASS with the release bars | **SIGNOFF FAIL**, D1_COUNT |
 
 ## Status
 
-**RTL freeze**: the RTL is frozen at commit `ed4054d` and has not changed since (runs/rtl_freeze.rst). Later RTL
-changes go through an ECO.
+Closed in release 1.0: the specification, interface, integration notes and design review (doc/); Murphi models;
+reference model and vectors; full-size RTL and the twelve-run bench; constraints for both modes; the team's flow
+from synthesis to hand-off views; the 52% outline, floorplan, power grid, clock trees, crossing table, hold and
+slew; own checks for what signoff does not measure, each seen to fail on a bad input (runs/release_1_0.rst).
 
-Closed in release 1.0:
-- specification, interface, integration notes and design review table (doc/), including the five cases of the
-  second review
-- Murphi models of the register-port handshake and of lane alignment (`make model`, outside CI)
-- Python reference model and test vectors (model/, tests/cases/)
-- full-size RTL of every unit and the self-checking bench with twelve runs
-- constraints for `func` and `shift`; the team's own flow from synthesis through scan stitching, clock trees,
-  routing, ECO and hand-off views, driven by `make`
-- the 52% outline with a floorplan and power grid designed for it (runs/floorplan_2.rst), routing rules, DRC, LVS,
-  static IR drop, clock trees and the crossing table at that outline
-- slew, the `rtl` check, the shift port budgets and removal (runs R3 and R4, runs/signoff_3.rst), and hold, closed
-  by threshold-voltage swaps in the ECO rounds (run R5, runs/signoff_4.rst)
-- own checks for what signoff does not measure, each seen to fail on a bad input (`make checks-cases`,
-  `make scan-sim-case`, `make check-floorplan-case`, `make latency-cases`, `make handoff-cases`)
-- hand-off views built by `make handoff`, all in build/flow/: final.odb (the hand-off of record), final.gds,
-  kcal.lef (M7 obstructed only outside the three bands, checked by the layout check), kcal_slow.lib, kcal_fast.lib
-  and kcal_typ.lib (one corner a session, arcs checked), final.v and final_pg.v, final_ss.spef and final_ff.spef,
-  and handoff/kcal_func.sdc and handoff/kcal_shift.sdc with every budget resolved and read back in OpenSTA
-- the crossing tables and the clock-tree report of the release run, committed under runs/ beside their generators
-- `make latency` over drawn lane phases on the RTL and both netlists of the release run
+Done for release 1.1, on run D1:
+- specification and interface of `EVENTS[13:10]` and `ID`, reference model, RTL patch (runs/rtl_change_1_1.rst)
+- bench checks of the clip bits in the calibration, background and regport runs, each seen to fail on a faulty
+  copy of the RTL (runs/bench_1_1.rst); signoff bench, coverage and mutants pass on the 1.1 RTL
+- the ECO stage, `make eco-patch`: cone diff of the two synthesized netlists, patch and spare cells on the routed
+  1.0 database, repair of new gates only, incremental route (runs/eco_1_1.rst); equiv, rtl and frozen pass
+- the tone-path unit bench (tb/tone_tb.sv, runs/tone_test.rst): it runs in signoff's mutants and coverage as an extra
+  bench, and `make tone-mutants` shows it failing on each of the three tone-path survivors
 
-Open, and what stands in for it:
-- The SRAM macros have typical views only, so timing, power and IR drop through them are estimates until views at
-  SS and FF exist.
-- The hold margin at FF is 2.1 ps (a scan link in slot 0's correction pipeline). It is met, but a top that times
-  the block flat can read a few picoseconds worse than the block alone.
-- signoff's gatesim runs the bench at its default seed, so it sees one set of lane phases; `make latency` is the run
-  that draws them.
+Open:
+- The ECO route left 23 clock trunk nets open (parasitics, routing, lvs, drc fail in D1). The ECO now keeps the
+  trunk rule on the nets it does not route again; that fix has not been run through sign-off.
+- The clean rebuild of release 1.1 and `signoff run --release` were not run, so release 1.1 is not recorded.
+- signoff's mutants check mutates only the design top, so the tone-path unit bench catches none of its drawn
+  mutants; the three tone-path mutants stay survivors there (26 of 30 against a bar of 26), and `make tone-mutants`
+  is the check that catches them.
+- The ECO decides which registers changed by simulation over 65,536 biased random vectors; the sign-off
+  equivalence check is the proof.
+- The SRAM macros have typical views only, so timing, power and IR drop through them are estimates.
 
 ## Using it
 
@@ -87,10 +87,14 @@ Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PAS
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants in signoff, the flow through placement, early sign-off in both modes, the floorplan and scan check |
-| `make THREADS=8` | the whole flow to the routed database, GDS, LEF, netlist, SPEF and one Liberty view a corner, in build/flow/ |
-| `make signoff` | the above, then the full `signoff run` in both modes, the own checks and the scan shift simulation; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
-| `make place`, `cts`, `groute`, `route`, `eco`, `final`, `gds`, `views`, `lef`, `sdc` | one stage and what it needs. The ECO rounds (`shift`, then `func`) swap low-Vt cells on paths within `VT_HOLD_TARGET` (2 ps) of a hold miss at FF for their regular-Vt twins, which share the layout; `ECO_REPAIR_MODES="shift func"` also switches on the buffer repair round |
+| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants in signoff on the 1.1 RTL, the tone-path mutants, the 1.0 flow through placement, early sign-off in both modes, the floorplan and scan check |
+| `make THREADS=6` | the 1.0 database in build/flow/, then the 1.1 ECO and its routed database, GDS, LEF, netlists, SPEF, Liberty views and SDCs in build/eco/ (the thread count of release 1.0, whose database it rebuilds) |
+| `make signoff` | the above, then the full `signoff run` in both modes and the own checks of release 1.1 (`eco-checks`); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
+| `make eco-src`, `eco-synth`, `eco-patch`, `eco-handoff` | the 1.1 sources (rtl/ and tb/ with the patches of eco/), their synthesis, the ECO on the routed 1.0 database (flow/eco_diff.py, flow/eco_patch.tcl, flow/eco_route.tcl), and the frozen rules from the hold rounds to the hand-off views in build/eco/ |
+| `make eco-checks`, `eco-cases` | the own checks on the 1.1 outputs (crossings, clock trees, layout, reset, scan shift, latency on the final netlist, spare inventory), and each of them on its bad input |
+| `make eco-frozen` | writes signoff/kcal_eco.toml, the frozen table with the gates that the ECO removed |
+| `make tone-mutants` | the tone-path unit bench on the RTL and on the three mutants that it must catch |
+| `make place`, `cts`, `groute`, `route`, `eco`, `final`, `gds`, `views`, `lef`, `sdc` | one stage of the 1.0 flow and what it needs. The ECO rounds (`shift`, then `func`) swap low-Vt cells on paths within `VT_HOLD_TARGET` (2 ps) of a hold miss at FF for their regular-Vt twins, which share the layout; `ECO_REPAIR_MODES="shift func"` also switches on the buffer repair round |
 | `make checks` | crossing table at SS and FF, clock-tree report, SLVT share, utilization, M7 bands, four-state reset run |
 | `make scan-sim` | scan shift simulation through all 16 chains on the final netlist |
 | `make checks-cases`, `scan-sim-case`, `check-floorplan-case` | each own check on its bad input, where it must fail |
@@ -99,15 +103,17 @@ Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PAS
 | `make handoff-cases` | the LEF, view and SDC checks on their bad inputs |
 | `make model` | both Murphi models |
 
-Each stage writes its database under build/flow/ and reruns only when the content of its inputs changes. The SDC of
+Each stage writes its database under build/flow/ (1.0) or build/eco/ (1.1) and reruns only when the content of its
+inputs changes. The SDC of
 each mode is in constraints/; the timing views are written from the functional SDC without its driving cells.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| rtl/ | the design, one module per file, top `kcal` |
-| tb/ | the bench, the four-state reset bench, the scan shift bench and the behavioural models of the two macros |
+| rtl/ | the design as frozen for release 1.0, one module per file, top `kcal` |
+| eco/ | the release 1.1 patches of the RTL and bench, and the ECO's make rules |
+| tb/ | the 1.0 bench, the tone-path unit bench, the four-state reset bench, the scan shift bench and the behavioural models of the two macros |
 | model/ | Python reference model, vector generator, Murphi models |
 | tests/cases/ | vectors written by model/gen_vectors.py, and the bad inputs of the own checks |
 | constraints/ | SDC by mode |
