@@ -35,22 +35,22 @@ estimates.
 
 | target (requirements) | bar | release 1.0 | run D1 (1.1 ECO) |
 |---|---|---|---|
-| core clock 1.0625 GHz, lanes 531.25 MHz, cfg 125 MHz at SS and FF with 5% OCV and extracted parasitics | no negative slack in `func` and `shift` | setup +16.5 ps (SS), hold +2.1 ps (FF) | D1_SLACK |
-| slew, capacitance | Liberty and SDC limits | met | D1_ELECTRICAL |
+| core clock 1.0625 GHz, lanes 531.25 MHz, cfg 125 MHz at SS and FF with 5% OCV and extracted parasitics | no negative slack in `func` and `shift` | setup +16.5 ps (SS), hold +2.1 ps (FF) | setup +7.6 ps (SS, `func`), hold +2.1 ps (FF, both modes), met at SS, TT and FF, but on parasitics that lack 23 trunk nets |
+| slew, capacitance | Liberty and SDC limits | met | met; clock-pin slew at most 29.8 ps at TT |
 | throughput, solver, latency | 8 samples a cycle; solve cycles x cells at most 540,000; latency at most 25 cycles, equal on every lane, within one cycle across power-ups | 8; 521,544; 21 | 8; 173,848 x 3 = 521,544; 21 in the bench, D1_LATENCY |
 | outline, utilization | 1.6:1, 52% (own check, within a point) | 210.384 x 131.490 um, 51.92% | outline, pins and pin order unchanged (frozen check); 52.37% with the spares |
 | SLVT share, M7 bands | at most 28%; no shape in the bands, no signal above M7 | 0%; met | 0%; met |
-| static IR drop | 2% per rail | 1.33% (estimate) | D1_IR |
-| clock trees | 80 ps skew, 350 ps (within 25 ps) insertion, core and each lane; SRAM clocks no later than their drivers | core 42.8 ps, 339.6 ps | D1_TREES |
+| static IR drop | 2% per rail | 1.33% (estimate) | 1.33%, VSS 9.32 mV (estimate) |
+| clock trees | 80 ps skew, 350 ps (within 25 ps) insertion, core and each lane; SRAM clocks no later than their drivers | core 42.8 ps, 339.6 ps | core 45.5 ps, 340.9 ps; lanes 6.1 to 11.8 ps, 345.7 to 349.1 ps; every SRAM clock pin ahead of its drivers |
 | crossings | 700 ps, spread under 150 ps at SS and FF, table clean | clean; 512.4 ps, 97.9 ps | clean: 436 paths in the six planned pairs, at most 512.3 ps (SS) and 245.2 ps (FF), spread at most 97.9 ps |
 | scan, reset | 16 chains shift; no control output unknown after reset | pass | 16 chains pass (spare flops off the chains); reset run passes |
 | equiv, rtl | final netlist equal to the resynthesized netlist and to the RTL | rtl passes | both pass |
 | frozen | no 1.0 cell moved, ports, pins, pin order, outline | not applicable | passes: 250 dead gates removed, each listed under except |
 | spares | about 1% of the logic cells, by unit area, tied, gates dont_touch | none | 666 cells in 74 groups, 592 spares for 59,073 unit cells (runs/spares_1_1.tsv) |
 | routing, DRC, LVS | clean | clean | **fail** on the trunk nets (signoff/pending) |
-| power | sustained workload | 134.16 mW (estimate) | D1_POWER |
+| power | sustained workload | 134.16 mW (estimate) | 134.26 mW, 102.74 mW in the macros (estimate) |
 | mutants, coverage | signoff's bars | 26 of 30, 19 of 20; 98.8%, 98.0% | 26 of 30, 19 of 20; 98.9% of lines, 98.3% of branches |
-| sign-off | SIGNOFF PASS in `func` and `shift` | SIGNOFF PASS with the release bars | **SIGNOFF FAIL**, D1_COUNT |
+| sign-off | SIGNOFF PASS in `func` and `shift` | SIGNOFF PASS with the release bars | **SIGNOFF FAIL**, 25 checks pass; routing, drc, lvs and parasitics fail |
 
 ## Status
 
