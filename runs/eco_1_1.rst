@@ -58,6 +58,16 @@ P3     one new buffer for the new loads of   +35.8 ps estimated setup and +50.4 
        new gates only; nets over the new     more nets routed again; the route in the
        cells routed again                    same session after DRT-1231 kept 4,136
                                              faults, the stopped pass's partial wires
-P4     each route attempt in a session of    see the release record
-       its own from the saved database
+P4     each route attempt in a session of    run D1 (runs/signoff_1_1_d1.rst): three
+       its own from the saved database       attempts, the third with 0 faults in the
+                                             router's count; sign-off found 23 trunk nets
+                                             open or partly extracted
+P5     trunk rule kept on the nets that are  started, not finished when this record was
+       not routed again, trunks no longer    written
+       routed again for crossing a new cell
 =====  ====================================  ============================================
+
+The route stops on DRT-1231 at an untouched cell's pin in the first or second
+repair pass, on the same pins in every run of the same database, so the attempts
+are reproducible. Why those two pins find no access point in an incremental route,
+when the 1.0 route found one, was not found.
