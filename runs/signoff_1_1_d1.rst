@@ -105,5 +105,12 @@ utilization 52.37%, nothing in the M7 bands), four-state reset run and spare
 inventory pass. The scan shift simulation first failed (``the chains hold 9741 flops
 and the netlist has 9815 scan flops``), because the 74 spare flops stay off the
 chains; the check now counts them apart, and all 16 chains pass. The latency run
-on the final netlist is reported in the README. The own checks' bad inputs
-(``make eco-cases``) were not run on D1, apart from the spare inventory's.
+on the final netlist passes 100 drawn sets of lane phases: 18 or 19 cycles from the
+frame's arrival, equal on every lane, at most 21 from a lane's own pins.
+
+The bad inputs of the own checks were run on D1's outputs through the frozen rules
+(``checks-cases``, ``scan-sim-case``, ``handoff-cases``, ``latency-cases``) and
+``make tone-mutants``; each check failed on its bad input. The layout check's bad
+input first stopped (ODB-0368), since it gives cells an SLVT master and the spare
+gates are dont_touch; it now passes over dont_touch cells. The spare inventory
+failed on its bad input (a group short of a NAND2, a gate without dont_touch).

@@ -15,6 +15,9 @@ SPEF_SS ?= $(FLOW_DIR)/6_final_ss.spef
 SPEF_FF ?= $(FLOW_DIR)/6_final_ff.spef
 # The specification's 52% of the core, cells, taps and macros, within a point.
 UTIL_TARGET ?= 52
+# The RTL folder as design.json names it, which the reset check's bad input
+# copies: the release 1.1 sources stand in build/eco/src/rtl.
+XCHECK_RTL ?= build/eco/src/rtl
 LAYOUT_FLAGS ?=
 
 # The flow's own OPENROAD carries its flags already, so only its first word,
@@ -125,10 +128,10 @@ checks-cases: $(ROUTED_ODB) $(UNROUTED_ODB)
 	  > $(CASES_DIR)/lef_bloated_write.log 2>&1 || { tail -5 $(CASES_DIR)/lef_bloated_write.log; exit 1; }
 	$(call must_fail,$(firstword $(OPENROAD)) -python -no_init scripts/layout_checks.py $(ROUTED_ODB) --lef $(CASES_DIR)/kcal_bloated.lef,lef_bloated,FAIL: M7 OBS rectangle .* lies in the bands)
 	rm -rf $(CASES_DIR)/reset_xcheck
-	mkdir -p $(CASES_DIR)/reset_xcheck
-	cp -r rtl $(CASES_DIR)/reset_xcheck/
-	sed -i -f tests/cases/reset_xcheck_bad.sed $(CASES_DIR)/reset_xcheck/rtl/cfg_port.sv
-	! cmp -s rtl/cfg_port.sv $(CASES_DIR)/reset_xcheck/rtl/cfg_port.sv
+	mkdir -p $(CASES_DIR)/reset_xcheck/$(XCHECK_RTL)
+	cp -r $(XCHECK_RTL)/. $(CASES_DIR)/reset_xcheck/$(XCHECK_RTL)/
+	sed -i -f tests/cases/reset_xcheck_bad.sed $(CASES_DIR)/reset_xcheck/$(XCHECK_RTL)/cfg_port.sv
+	! cmp -s $(XCHECK_RTL)/cfg_port.sv $(CASES_DIR)/reset_xcheck/$(XCHECK_RTL)/cfg_port.sv
 	$(call must_fail,$(PYTHON) scripts/reset_xcheck.py --rtl-root $(CASES_DIR)/reset_xcheck --out $(CASES_DIR)/reset_xcheck/run,reset_xcheck,XCHECK unknown w_err)
 	$(call must_fail,env EXTRACT_ODB=$(UNROUTED_ODB) EXTRACT_SPEF_SS=$(CASES_DIR)/unrouted_ss.spef EXTRACT_SPEF_FF=$(CASES_DIR)/unrouted_ff.spef $(CHECKS_OPENROAD) scripts/extract.tcl,extract_unrouted,has no detailed routing)
 	@echo "every check failed on its bad input"

@@ -19,7 +19,8 @@ swapped = 0
 counted = 0
 for inst in block.getInsts():
     master = inst.getMaster()
-    if master.isBlock() or master.getType() != "CORE":
+    # Spare gates are dont_touch, and the database refuses them a new master.
+    if master.isBlock() or master.getType() != "CORE" or inst.isDoNotTouch():
         continue
     counted += 1
     name = master.getName()

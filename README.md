@@ -37,7 +37,7 @@ estimates.
 |---|---|---|---|
 | core clock 1.0625 GHz, lanes 531.25 MHz, cfg 125 MHz at SS and FF with 5% OCV and extracted parasitics | no negative slack in `func` and `shift` | setup +16.5 ps (SS), hold +2.1 ps (FF) | setup +7.6 ps (SS, `func`), hold +2.1 ps (FF, both modes), met at SS, TT and FF, but on parasitics that lack 23 trunk nets |
 | slew, capacitance | Liberty and SDC limits | met | met; clock-pin slew at most 29.8 ps at TT |
-| throughput, solver, latency | 8 samples a cycle; solve cycles x cells at most 540,000; latency at most 25 cycles, equal on every lane, within one cycle across power-ups | 8; 521,544; 21 | 8; 173,848 x 3 = 521,544; 21 in the bench, D1_LATENCY |
+| throughput, solver, latency | 8 samples a cycle; solve cycles x cells at most 540,000; latency at most 25 cycles, equal on every lane, within one cycle across power-ups | 8; 521,544; 21 | 8; 173,848 x 3 = 521,544; 21 in the bench; 100 drawn lane-phase sets on the final netlist: 18 or 19 cycles from the arrival, equal on every lane, at most 21 from own pins (`make latency-final`) |
 | outline, utilization | 1.6:1, 52% (own check, within a point) | 210.384 x 131.490 um, 51.92% | outline, pins and pin order unchanged (frozen check); 52.37% with the spares |
 | SLVT share, M7 bands | at most 28%; no shape in the bands, no signal above M7 | 0%; met | 0%; met |
 | static IR drop | 2% per rail | 1.33% (estimate) | 1.33%, VSS 9.32 mV (estimate) |
