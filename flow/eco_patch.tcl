@@ -568,7 +568,7 @@ set f [open $reports_dir/overlap_nets.txt]
 set crossing 0
 foreach name [split [string trim [read $f]] "\n"] {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [dict exists $touched $name] || [$net getNonDefaultRule] ne "NULL"} {
+  if {$net eq "NULL" || [dict exists $touched $name]} {
     continue
   }
   dict set touched $name $net
@@ -581,6 +581,27 @@ foreach name [split [string trim [read $f]] "\n"] {
 }
 close $f
 puts "eco patch: $crossing more nets cross the new cells"
+
+# Every net with the trunk rule is routed again, and keeps the rule. Read back
+# from the database with the rule, the routed trunks' M2 stubs are held to
+# double spacing from the rails, and run P5 kept about 500 faults through ten
+# passes. With the rule taken off, the router ripped trunks up in part and
+# left 23 of them open in run D1. Routed afresh, they come out as in the
+# first route of release 1.0.
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  dict set touched [$net getName] $net
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr trunks
+}
+puts "eco patch: $trunks more trunk nets"
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -590,13 +611,7 @@ puts "eco patch: [dict size $touched] nets to route again"
 global_route -end_incremental
 
 # ROUTE
-# The fill goes back before the router runs, as in the hold rounds. The
-# trunk rule comes off only the nets that are routed again (see the hold
-# rounds in flow/eco.tcl). Taken off every net in run D1, it left 23 trunk
-# nets that the router had ripped up in its repair passes open or partly
-# extracted at sign-off, with no fault in the router's own count, so the
-# untouched trunks keep it, and a trunk that crosses a new cell is not routed
-# again for that.
+# The fill goes back before the router runs, as in the hold rounds.
 # global_connect passes over dont_touch cells, so the spares lose the flag
 # while their supply pins are joined.
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
@@ -612,14 +627,6 @@ foreach inst $spare_gates {
   $inst setDoNotTouch 1
 }
 check_placement -verbose
-set ruled 0
-dict for {name net} $touched {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ruled
-  }
-}
-puts "eco patch: trunk rule taken off $ruled of the nets routed again"
 write_db $out/7_patch.odb
 
 # DETAILED ROUTE
@@ -629,7 +636,7 @@ write_db $out/7_patch.odb
 # are then freed and the route starts again. A second route in the same
 # session kept the stopped pass's partial wires and 1,483 faults with them.
 file delete $reports_dir/freed_cells.txt
-for {set attempt 1} {$attempt <= 4} {incr attempt} {
+for {set attempt 1} {$attempt <= 6} {incr attempt} {
   set log $out/logs/7_route_$attempt.log
   if {![catch {exec -ignorestderr openroad -exit -no_init -threads $::env(THREADS) flow/eco_route.tcl -log $log > /dev/null} message]} {
     break
@@ -637,7 +644,7 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
   set f [open $log]
   set text [read $f]
   close $f
-  if {$attempt == 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $text -> name pin]} {
+  if {$attempt == 6 || ![regexp {Pin (\S+)/(\S+) does not have access point} $text -> name pin]} {
     error "eco patch: detailed route failed, see $log: $message"
   }
   puts "eco patch: route attempt $attempt stopped on $name/$pin"

@@ -62,12 +62,34 @@ P4     each route attempt in a session of    run D1 (runs/signoff_1_1_d1.rst): t
        its own from the saved database       attempts, the third with 0 faults in the
                                              router's count; sign-off found 23 trunk nets
                                              open or partly extracted
-P5     trunk rule kept on the nets that are  started, not finished when this record was
-       not routed again, trunks no longer    written
-       routed again for crossing a new cell
+P5     trunk rule kept on the nets that are  four attempts; the fourth kept 507 faults
+       not routed again, trunks no longer    after ten passes (1,483, 597, 565, 525, 513,
+       routed again for crossing a new cell  507), and was stopped; 14 trunks that cross
+                                             new cells were left in place
+P6     every net with the trunk rule (397)   five attempts, the fifth with 0 faults after
+       destroyed and routed again, keeping   16 passes (2,125, 1,402, 198, 79, 31, 27,
+       the rule; the rule is taken off no    then 6 for six passes, then 0); 3,849 nets
+       net                                   routed again; run D2
+                                             (runs/signoff_1_1_d2.rst)
+P7     P6's database with every signal wire  stopped after nine passes with 55 faults,
+       destroyed, guides kept (a full        once P6 had routed (24,096, 4,108, 2,960,
+       detailed route)                       412, 166, 86, 61, 58, 55)
 =====  ====================================  ============================================
 
-The route stops on DRT-1231 at an untouched cell's pin in the first or second
-repair pass, on the same pins in every run of the same database, so the attempts
-are reproducible. Why those two pins find no access point in an incremental route,
-when the 1.0 route found one, was not found.
+P5 repeats what the 1.0 hold rounds met on run N1 (flow/eco.tcl): read back from
+the database with the rule, the routed trunks' M2 stubs are held to double spacing
+from the rails. Taken off (D1), the rule leaves trunk wires of double width that
+the router rips up in part and leaves open. Routed afresh with the rule, as in
+the first route of release 1.0, the trunks come out clean in the router's count.
+
+The route stops on DRT-1231 at a pin of an untouched cell on an untouched net, on
+the same pins in every run of the same database, so the attempts are
+reproducible. P6 stopped on four pins in turn (``words[5]``/SE,
+``word_s3[60]``/D, ``res_phase[7]``/SI, ``r_out[183]``/SI), all of SDFHx1 flops.
+Their cells, rows, guides and stored access points are the same as in the 1.0
+database, and the router's pin access reports no pin without an access point
+(``#stdCellPinNoAp = 0``), so the cause was not found. A speculative attempt that
+freed ``r_out[183]`` before ``res_phase[7]`` stopped on ``res_phase[7]``, so the
+pins are met in an order that follows the route and cannot be listed ahead. The
+stage now allows six attempts; P6 needed five (about 20 minutes each on six
+threads beside another run).
