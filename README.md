@@ -9,7 +9,7 @@ The level is flat, so the timing that signoff reports is the flat timing of the 
 
 ![Routed kcal, release 1.1 ECO](runs/route.png)
 
-The picture is the routed database of the release 1.1 ECO, development run D1 (runs/signoff_1_1_d1.rst), drawn by
+The picture is the routed database of the release 1.1 ECO, development run D2 (runs/signoff_1_1_d2.rst), drawn by
 scripts/layout_picture.py with the cells coloured by unit, the ECO's gates and buffers in cyan, the spare cells in
 white, the twelve macros and the three reserved M7 bands outlined, and the supply mesh left out. Each lane column
 holds its two table macros stacked at its west edge, the record macros stand in one stack at the east edge, and the
@@ -24,33 +24,31 @@ rebuilds it.
 0x4B430101), taken as a scripted functional ECO on the routed 1.0 database, with about 1% spare cells for later
 metal-only changes, and a unit bench of the solver's tone path. The 1.0 RTL and bench stay in rtl/ and tb/; the
 change is eco/kcal_1_1_rtl.patch and eco/kcal_1_1_tb.patch, which make applies to a copy in build/eco/src. The
-figures below come from development run D1: the 1.0 database built from an empty build/ with `make final
-THREADS=6` (checksums equal to a second build from an empty folder), then the ECO stage, hold rounds, hand-off views,
-`signoff run signoff/kcal.toml -j 8 --record` and the own checks. The ECO stage ran the scripts of commit `6f95fac`,
-and sign-off the configuration of `69225bd` (runs/signoff_1_1_d1.rst). D1 gave SIGNOFF FAIL: parasitics, routing, lvs and drc fail on 23 clock trunk
-nets that the ECO's route left open. The cause is found and a fix is committed but was not run through
-(signoff/pending). The clean rebuild of release 1.1 (`make signoff` from an empty build/) and the release run were not
-run. Timing, power and IR drop through the SRAM macros rest on their typical-only views, so those figures are
-estimates.
+figures below come from development run D2 (runs/signoff_1_1_d2.rst): the 1.0 database built from an empty build/
+with `make final THREADS=6` (checksums equal to a rebuild from an empty folder at `7eba633`), then the ECO stage of
+commit `d9de04a`, the 1.0 hold rounds and hand-off views, `signoff run -j 8` with the settings of signoff/kcal.toml on
+that folder, and the own checks. D2 gave SIGNOFF PASS. The clean rebuild of release 1.1 (`make signoff` from an
+empty build/) and the release run were not run, so 1.1 is not signed off. Timing, power and IR drop through the SRAM
+macros rest on their typical-only views, so those figures are estimates.
 
-| target (requirements) | bar | release 1.0 | run D1 (1.1 ECO) |
+| target (requirements) | bar | release 1.0 | run D2 (1.1 ECO) |
 |---|---|---|---|
-| core clock 1.0625 GHz, lanes 531.25 MHz, cfg 125 MHz at SS and FF with 5% OCV and extracted parasitics | no negative slack in `func` and `shift` | setup +16.5 ps (SS), hold +2.1 ps (FF) | setup +7.6 ps (SS, `func`), hold +2.1 ps (FF, both modes), met at SS, TT and FF, but on parasitics that lack 23 trunk nets |
-| slew, capacitance | Liberty and SDC limits | met | met; clock-pin slew at most 29.8 ps at TT |
+| core clock 1.0625 GHz, lanes 531.25 MHz, cfg 125 MHz at SS and FF with 5% OCV and extracted parasitics | no negative slack in `func` and `shift` | setup +16.5 ps (SS), hold +2.1 ps (FF) | setup +6.2 ps (SS, `func`), hold +2.2 ps (FF, both modes); `shift` setup +1986.4 ps |
+| slew, capacitance | Liberty and SDC limits | met | met; clock-pin slew at most 29.96 ps at TT |
 | throughput, solver, latency | 8 samples a cycle; solve cycles x cells at most 540,000; latency at most 25 cycles, equal on every lane, within one cycle across power-ups | 8; 521,544; 21 | 8; 173,848 x 3 = 521,544; 21 in the bench; 100 drawn lane-phase sets on the final netlist: 18 or 19 cycles from the arrival, equal on every lane, at most 21 from own pins (`make latency-final`) |
 | outline, utilization | 1.6:1, 52% (own check, within a point) | 210.384 x 131.490 um, 51.92% | outline, pins and pin order unchanged (frozen check); 52.37% with the spares |
 | SLVT share, M7 bands | at most 28%; no shape in the bands, no signal above M7 | 0%; met | 0%; met |
-| static IR drop | 2% per rail | 1.33% (estimate) | 1.33%, VSS 9.32 mV (estimate) |
-| clock trees | 80 ps skew, 350 ps (within 25 ps) insertion, core and each lane; SRAM clocks no later than their drivers | core 42.8 ps, 339.6 ps | core 45.5 ps, 340.9 ps; lanes 6.1 to 11.8 ps, 345.7 to 349.1 ps; every SRAM clock pin ahead of its drivers |
-| crossings | 700 ps, spread under 150 ps at SS and FF, table clean | clean; 512.4 ps, 97.9 ps | clean: 436 paths in the six planned pairs, at most 512.3 ps (SS) and 245.2 ps (FF), spread at most 97.9 ps |
+| static IR drop | 2% per rail | 1.33% (estimate) | VDD 1.16%, VSS 1.33% (9.33 mV) (estimate) |
+| clock trees | 80 ps skew, 350 ps (within 25 ps) insertion, core and each lane; SRAM clocks no later than their drivers | core 42.8 ps, 339.6 ps | core 41.5 ps, 346.6 ps; lanes 6.2 to 7.4 ps, 350.8 to 352.4 ps; every SRAM clock pin ahead of its drivers |
+| crossings | 700 ps, spread under 150 ps at SS and FF, table clean | clean; 512.4 ps, 97.9 ps | clean: 436 paths in the six planned pairs, at most 512.5 ps (SS) and 245.3 ps (FF), spread at most 98.1 ps |
 | scan, reset | 16 chains shift; no control output unknown after reset | pass | 16 chains pass (spare flops off the chains); reset run passes |
 | equiv, rtl | final netlist equal to the resynthesized netlist and to the RTL | rtl passes | both pass |
-| frozen | no 1.0 cell moved, ports, pins, pin order, outline | not applicable | passes: 250 dead gates removed, each listed under except |
+| frozen | no 1.0 cell moved, ports, pins, pin order, outline | not applicable | passes: 1,454 cells added, 250 dead gates removed (each listed under except), 5 resized, none moved; 4,660 nets rerouted |
 | spares | about 1% of the logic cells, by unit area, tied, gates dont_touch | none | 666 cells in 74 groups, 592 spares for 59,073 unit cells (runs/spares_1_1.tsv) |
-| routing, DRC, LVS | clean | clean | **fail** on the trunk nets (signoff/pending) |
-| power | sustained workload | 134.16 mW (estimate) | 134.26 mW, 102.74 mW in the macros (estimate) |
+| routing, DRC, LVS | clean | clean | clean: 0 open nets of 71,872, 0 violations; lvs and drc pass |
+| power | sustained workload | 134.16 mW (estimate) | 134.32 mW (estimate) |
 | mutants, coverage | signoff's bars | 26 of 30, 19 of 20; 98.8%, 98.0% | 26 of 30, 19 of 20; 98.9% of lines, 98.3% of branches |
-| sign-off | SIGNOFF PASS in `func` and `shift` | SIGNOFF PASS with the release bars | **SIGNOFF FAIL**, 25 checks pass; routing, drc, lvs and parasitics fail |
+| sign-off | SIGNOFF PASS in `func` and `shift` | SIGNOFF PASS with the release bars | SIGNOFF PASS, 29 checks pass (development run, not the release run) |
 
 ## Status
 
@@ -59,18 +57,21 @@ reference model and vectors; full-size RTL and the twelve-run bench; constraints
 from synthesis to hand-off views; the 52% outline, floorplan, power grid, clock trees, crossing table, hold and
 slew; own checks for what signoff does not measure, each seen to fail on a bad input (runs/release_1_0.rst).
 
-Done for release 1.1, on run D1:
+Done for release 1.1, on run D2:
 - specification and interface of `EVENTS[13:10]` and `ID`, reference model, RTL patch (runs/rtl_change_1_1.rst)
 - bench checks of the clip bits in the calibration, background and regport runs, each seen to fail on a faulty
   copy of the RTL (runs/bench_1_1.rst); signoff bench, coverage and mutants pass on the 1.1 RTL
 - the ECO stage, `make eco-patch`: cone diff of the two synthesized netlists, patch and spare cells on the routed
   1.0 database, repair of new gates only, incremental route (runs/eco_1_1.rst); equiv, rtl and frozen pass
+- the ECO routes every clock trunk net again with its non-default rule; run D1, with the rule taken off, left 23
+  trunk nets open and failed sign-off (runs/signoff_1_1_d1.rst), run D2 passes (runs/signoff_1_1_d2.rst)
 - the tone-path unit bench (tb/tone_tb.sv, runs/tone_test.rst): it runs in signoff's mutants and coverage as an extra
   bench, and `make tone-mutants` shows it failing on each of the three tone-path survivors
 
 Open:
-- The ECO route left 23 clock trunk nets open (parasitics, routing, lvs, drc fail in D1). The ECO now keeps the
-  trunk rule on the nets it does not route again; that fix has not been run through sign-off.
+- The ECO's detailed route stops with DRT-1231 (a pin without an access point) on pins of nets that the ECO did not
+  touch; the cause is not found (runs/eco_1_1.rst). The stage destroys those nets' wires and routes again, up to six
+  attempts; D2 routed clean on its fifth.
 - The clean rebuild of release 1.1 and `signoff run --release` were not run, so release 1.1 is not recorded.
 - signoff's mutants check mutates only the design top, so the tone-path unit bench catches none of its drawn
   mutants; the three tone-path mutants stay survivors there (26 of 30 against a bar of 26), and `make tone-mutants`
