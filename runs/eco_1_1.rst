@@ -91,5 +91,7 @@ database, and the router's pin access reports no pin without an access point
 (``#stdCellPinNoAp = 0``), so the cause was not found. A speculative attempt that
 freed ``r_out[183]`` before ``res_phase[7]`` stopped on ``res_phase[7]``, so the
 pins are met in an order that follows the route and cannot be listed ahead. The
-stage now allows six attempts; P6 needed five (about 20 minutes each on six
-threads beside another run).
+stage now allows six attempts. P6 needed five, and the clean rebuild of release
+1.1 stopped on the same four pins and routed clean on its fifth attempt, with the
+same routed database as P6 (runs/release_1_1.rst). Its attempts took 7, 27, 28, 30
+and 46 minutes on six threads.

@@ -9,12 +9,12 @@ kcal,die_area_um2,27663.4
 kcal,die_aspect,1.6
 kcal,excepted_endpoints,908
 kcal,exceptions,11
-kcal,hold_slack_ns,0.00211
+kcal,hold_slack_ns,0.002152
 kcal,max_delays_ns,0.7
 kcal,period_ns,0.941176
-kcal,power_mw,134.255
-kcal,setup_slack_ns,0.007636
+kcal,power_mw,134.325
+kcal,setup_slack_ns,0.006169
 kcal,solver_cell_cycles,521544
 kcal,synth_cells,60225
 kcal,timed_endpoints,52240
-kcal,wire_length_um,423015
+kcal,wire_length_um,423163

@@ -9,7 +9,7 @@ The level is flat, so the timing that signoff reports is the flat timing of the 
 
 ![Routed kcal, release 1.1 ECO](runs/route.png)
 
-The picture is the routed database of the release 1.1 ECO, development run D2 (runs/signoff_1_1_d2.rst), drawn by
+The picture is the routed database of release 1.1 from its clean rebuild (runs/release_1_1.rst), drawn by
 scripts/layout_picture.py with the cells coloured by unit, the ECO's gates and buffers in cyan, the spare cells in
 white, the twelve macros and the three reserved M7 bands outlined, and the supply mesh left out. Each lane column
 holds its two table macros stacked at its west edge, the record macros stand in one stack at the east edge, and the
@@ -20,18 +20,17 @@ register port is on the west edge. runs/route_1_0.png is release 1.0.
 **Release 1.0** is commit `d67b198` and is **signed off** in `func` and `shift` (runs/release_1_0.rst). Its commit
 rebuilds it.
 
-**Release 1.1 is not released and not signed off.** It adds trim-clip event bits (`EVENTS[13:10]`, `ID`
-0x4B430101), taken as a scripted functional ECO on the routed 1.0 database, with about 1% spare cells for later
-metal-only changes, and a unit bench of the solver's tone path. The 1.0 RTL and bench stay in rtl/ and tb/; the
-change is eco/kcal_1_1_rtl.patch and eco/kcal_1_1_tb.patch, which make applies to a copy in build/eco/src. The
-figures below come from development run D2 (runs/signoff_1_1_d2.rst): the 1.0 database built from an empty build/
-with `make final THREADS=6` (checksums equal to a rebuild from an empty folder at `7eba633`), then the ECO stage of
-commit `d9de04a`, the 1.0 hold rounds and hand-off views, `signoff run -j 8` with the settings of signoff/kcal.toml on
-that folder, and the own checks. D2 gave SIGNOFF PASS. The clean rebuild of release 1.1 (`make signoff` from an
-empty build/) and the release run were not run, so 1.1 is not signed off. Timing, power and IR drop through the SRAM
-macros rest on their typical-only views, so those figures are estimates.
+**Release 1.1** is commit `00059da` and is **signed off** in `func` and `shift` (runs/release_1_1.rst), and its commit rebuilds it with the 1.0 database on the way. It adds
+trim-clip event bits (`EVENTS[13:10]`, `ID` 0x4B430101), taken as a scripted functional ECO on the routed 1.0
+database, with 666 spare cells for later metal-only changes, and a unit bench of the solver's tone path. The 1.0 RTL
+and bench stay in rtl/ and tb/; the change is eco/kcal_1_1_rtl.patch and eco/kcal_1_1_tb.patch, which make applies
+to a copy in build/eco/src. The figures below come from the clean rebuild of `00059da`: `make signoff THREADS=6
+SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` from an empty build/, which built the 1.0 database, the ECO, the hand-off views,
+the full sign-off run and the own checks, and `signoff run signoff/kcal.toml --release` on its outputs. Both gave
+SIGNOFF PASS. Timing, power and IR drop through the SRAM macros rest on their typical-only views, so those figures are
+estimates.
 
-| target (requirements) | bar | release 1.0 | run D2 (1.1 ECO) |
+| target (requirements) | bar | release 1.0 | release 1.1 |
 |---|---|---|---|
 | core clock 1.0625 GHz, lanes 531.25 MHz, cfg 125 MHz at SS and FF with 5% OCV and extracted parasitics | no negative slack in `func` and `shift` | setup +16.5 ps (SS), hold +2.1 ps (FF) | setup +6.2 ps (SS, `func`), hold +2.2 ps (FF, both modes); `shift` setup +1986.4 ps |
 | slew, capacitance | Liberty and SDC limits | met | met; clock-pin slew at most 29.96 ps at TT |
@@ -46,9 +45,9 @@ macros rest on their typical-only views, so those figures are estimates.
 | frozen | no 1.0 cell moved, ports, pins, pin order, outline | not applicable | passes: 1,454 cells added, 250 dead gates removed (each listed under except), 5 resized, none moved; 4,660 nets rerouted |
 | spares | about 1% of the logic cells, by unit area, tied, gates dont_touch | none | 666 cells in 74 groups, 592 spares for 59,073 unit cells (runs/spares_1_1.tsv) |
 | routing, DRC, LVS | clean | clean | clean: 0 open nets of 71,872, 0 violations; lvs and drc pass |
-| power | sustained workload | 134.16 mW (estimate) | 134.32 mW (estimate) |
-| mutants, coverage | signoff's bars | 26 of 30, 19 of 20; 98.8%, 98.0% | 26 of 30, 19 of 20; 98.9% of lines, 98.3% of branches |
-| sign-off | SIGNOFF PASS in `func` and `shift` | SIGNOFF PASS with the release bars | SIGNOFF PASS, 29 checks pass (development run, not the release run) |
+| power | sustained workload | 134.16 mW (estimate) | 134.32 mW, 102.74 mW in the macros (estimate) |
+| mutants, coverage | signoff's bars | 26 of 30, 19 of 20; 98.8%, 98.0% | 27 of 30 (26 in the release run), 19 of 20; 98.9% of lines, 98.3% of branches |
+| sign-off | SIGNOFF PASS in `func` and `shift` | SIGNOFF PASS with the release bars | SIGNOFF PASS in the full run and with the release bars |
 
 ## Status
 
@@ -57,7 +56,7 @@ reference model and vectors; full-size RTL and the twelve-run bench; constraints
 from synthesis to hand-off views; the 52% outline, floorplan, power grid, clock trees, crossing table, hold and
 slew; own checks for what signoff does not measure, each seen to fail on a bad input (runs/release_1_0.rst).
 
-Done for release 1.1, on run D2:
+Closed in release 1.1:
 - specification and interface of `EVENTS[13:10]` and `ID`, reference model, RTL patch (runs/rtl_change_1_1.rst)
 - bench checks of the clip bits in the calibration, background and regport runs, each seen to fail on a faulty
   copy of the RTL (runs/bench_1_1.rst); signoff bench, coverage and mutants pass on the 1.1 RTL
@@ -67,15 +66,16 @@ Done for release 1.1, on run D2:
   trunk nets open and failed sign-off (runs/signoff_1_1_d1.rst), run D2 passes (runs/signoff_1_1_d2.rst)
 - the tone-path unit bench (tb/tone_tb.sv, runs/tone_test.rst): it runs in signoff's mutants and coverage as an extra
   bench, and `make tone-mutants` shows it failing on each of the three tone-path survivors
+- the clean rebuild and the release run, SIGNOFF PASS in both, every own check passing and failing on its bad input
+  (runs/release_1_1.rst)
 
 Open:
 - The ECO's detailed route stops with DRT-1231 (a pin without an access point) on pins of nets that the ECO did not
   touch; the cause is not found (runs/eco_1_1.rst). The stage destroys those nets' wires and routes again, up to six
-  attempts; D2 routed clean on its fifth.
-- The clean rebuild of release 1.1 and `signoff run --release` were not run, so release 1.1 is not recorded.
+  attempts; run D2 and the release run routed clean on their fifth.
 - signoff's mutants check mutates only the design top, so the tone-path unit bench catches none of its drawn
-  mutants; the three tone-path mutants stay survivors there (26 of 30 against a bar of 26), and `make tone-mutants`
-  is the check that catches them.
+  mutants; the three tone-path mutants stay survivors there (26 of 30 in the release run and 27 in the full run, against a bar of 26), and
+  `make tone-mutants` is the check that catches them.
 - The ECO decides which registers changed by simulation over 65,536 biased random vectors; the sign-off
   equivalence check is the proof.
 - The SRAM macros have typical views only, so timing, power and IR drop through them are estimates.
