@@ -3,7 +3,7 @@ THREADS ?= 6
 SIGNOFF_JOBS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all ci-signoff ci-early check-floorplan model bench signoff signoff-run handoff handoff-flow clean
+.PHONY: all ci-signoff ci-early check-floorplan model bench signoff signoff-run handoff own-checks own-cases clean
 
 all: handoff
 
@@ -14,11 +14,10 @@ SPEF_FF ?= $(FLOW_DIR)/final_ff.spef
 include scripts/checks.mk
 include scripts/scan.mk
 include scripts/latency.mk
-include eco/eco.mk
 include scripts/tone.mk
 
 # SIGNOFF
-ci-signoff: eco-src
+ci-signoff:
 	signoff run signoff/kcal.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 ci-early: build/flow/4_place.odb
@@ -29,12 +28,8 @@ check-floorplan: build/flow/4_place.odb
 
 # HAND-OFF AND FULL SIGN-OFF
 # The routed database, GDS, LEF abstract, netlists with and without supplies,
-# SPEF and Liberty at each corner and a stand-alone SDC for each mode. The
-# flow's rules build them for the frozen database in build/flow, and for
-# release 1.1, the frozen database with the ECO of eco/, in build/eco.
-handoff-flow: final gds lef views sdc $(SPEF_SS) $(SPEF_FF) $(FLOW_DIR)/final.v $(FLOW_DIR)/final_pg.v
-
-handoff: eco-handoff
+# SPEF and Liberty at each corner and a stand-alone SDC for each mode.
+handoff: final gds lef views sdc $(SPEF_SS) $(SPEF_FF) $(FLOW_DIR)/final.v $(FLOW_DIR)/final_pg.v
 
 # A release run adds SIGNOFF_FLAGS=--record, which writes runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -42,19 +37,19 @@ SIGNOFF_FLAGS ?=
 signoff-run: handoff
 	signoff run signoff/kcal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full
 
-# The own checks of release 1.1, on the ECO's final database and netlist.
-.PHONY: eco-checks eco-cases
-eco-checks: eco-handoff eco-spares
-	@$(ECO_FLOW) checks scan-sim latency-final
+# The own checks on the final database and netlist, and each of them on its
+# bad input.
+own-checks: handoff
+	@$(MAKE) --no-print-directory checks scan-sim latency-final
 
-eco-cases: eco-handoff eco-spares-case
-	@$(ECO_FLOW) UNROUTED_ODB=$(FLOW_DIR)/6_groute.odb checks-cases scan-sim-case handoff-cases latency-cases
+own-cases: handoff
+	@$(MAKE) --no-print-directory checks-cases scan-sim-case handoff-cases latency-cases
 
-signoff: signoff-run eco-checks
+signoff: signoff-run own-checks
 
 # MODELS
 model:
 	$(MAKE) -C model
 
 clean:
-	rm -rf build/flow build/eco build/signoff
+	rm -rf build/flow build/checks build/latency build/signoff

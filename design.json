@@ -1,27 +1,27 @@
 {
  "top": "kcal",
  "files": [
-  "build/eco/src/rtl/sync_2ff.sv",
-  "build/eco/src/rtl/reset_sync.sv",
-  "build/eco/src/rtl/clock_gate.sv",
-  "build/eco/src/rtl/lane_rx.sv",
-  "build/eco/src/rtl/elastic_buffer.sv",
-  "build/eco/src/rtl/deskew.sv",
-  "build/eco/src/rtl/inl_table.sv",
-  "build/eco/src/rtl/slot_correct.sv",
-  "build/eco/src/rtl/swap_ctrl.sv",
-  "build/eco/src/rtl/cordic_cell.sv",
-  "build/eco/src/rtl/qr_array.sv",
-  "build/eco/src/rtl/row_gen.sv",
-  "build/eco/src/rtl/fit_unit.sv",
-  "build/eco/src/rtl/record_ram.sv",
-  "build/eco/src/rtl/capture.sv",
-  "build/eco/src/rtl/sequencer.sv",
-  "build/eco/src/rtl/estimator.sv",
-  "build/eco/src/rtl/cfg_port.sv",
-  "build/eco/src/rtl/regfile.sv",
-  "build/eco/src/rtl/out_stage.sv",
-  "build/eco/src/rtl/kcal.sv"
+  "rtl/sync_2ff.sv",
+  "rtl/reset_sync.sv",
+  "rtl/clock_gate.sv",
+  "rtl/lane_rx.sv",
+  "rtl/elastic_buffer.sv",
+  "rtl/deskew.sv",
+  "rtl/inl_table.sv",
+  "rtl/slot_correct.sv",
+  "rtl/swap_ctrl.sv",
+  "rtl/cordic_cell.sv",
+  "rtl/qr_array.sv",
+  "rtl/row_gen.sv",
+  "rtl/fit_unit.sv",
+  "rtl/record_ram.sv",
+  "rtl/capture.sv",
+  "rtl/sequencer.sv",
+  "rtl/estimator.sv",
+  "rtl/cfg_port.sv",
+  "rtl/regfile.sv",
+  "rtl/out_stage.sv",
+  "rtl/kcal.sv"
  ],
  "inc": [],
  "clocks": [
@@ -91,7 +91,7 @@
  "bench": {
   "top": "kcal_tb",
   "files": [
-   "build/eco/src/tb/kcal_tb.sv"
+   "tb/kcal_tb.sv"
   ],
   "inc": [],
   "data": [

@@ -29,6 +29,7 @@ module estimator #(
   output logic [15:0]  shadow_offset,
   output logic [15:0]  shadow_gain,
   output logic [9:0]   shadow_trim,
+  output logic         shadow_trim_clipped,
   output logic         swap_req,
   output logic [15:0]  status_mean,
   output logic [15:0]  status_mag,
@@ -378,6 +379,7 @@ module estimator #(
   logic [15:0]        offset_next;
   logic [15:0]        gain_next;
   logic [9:0]         trim_next;
+  logic               trim_clipped;
   logic               any_step;
 
   always_comb begin
@@ -418,6 +420,8 @@ module estimator #(
     end
   end
 
+  assign trim_clipped = (trim_sum[11:9] != 3'b000) && (trim_sum[11:9] != 3'b111);
+
   assign any_step = (offset_up || offset_down) && (step_offset != 8'd0)
                     || (gain_up || gain_down) && (step_gain != 8'd0)
                     || (trim_up || trim_down) && (step_trim != 8'd0);
@@ -426,6 +430,10 @@ module estimator #(
     shadow_offset <= offset_next;
     shadow_gain   <= gain_next;
     shadow_trim   <= trim_next;
+  end
+
+  always_ff @(posedge clk) begin
+    shadow_trim_clipped <= trim_clipped;
   end
 
   always_ff @(posedge clk) begin

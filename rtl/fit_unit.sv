@@ -16,7 +16,8 @@ module fit_unit #(
   output logic [63:0]        res_gain,
   output logic [63:0]        res_phase,
   output logic [63:0]        res_amplitude,
-  output logic [39:0]        res_trim
+  output logic [39:0]        res_trim,
+  output logic [3:0]         res_trim_clipped
 );
 
   // The unknowns q are solved as fractions in 2^-23 of the quotient z/r, which is the fitted
@@ -100,7 +101,7 @@ module fit_unit #(
   localparam int X_Q1        = 6;
   localparam int X_CONSTANT  = 7;
   localparam int X_AMPLITUDE = 8;
-  localparam int X_AMPLITUDE4 = 9;
+  localparam int X_AMPLITUDE8 = 9;
   localparam int X_ANGLE     = 10;
   localparam int X_Q2        = 11;
   localparam int X_PHASE     = 12;
@@ -219,10 +220,12 @@ module fit_unit #(
         y_select_next[Y_CELL]      = 1'b1;
       end
       // gains, rounded by the start value of z
+      // The divisor is 8 A_L, so the quotient is half the gain. A linear cell from shift 0
+      // converges only below 2, which then covers every gain up to the 65535 saturation.
       6'd12, 6'd13, 6'd14, 6'd15: begin
         kind_next                   = OP_DIV;
         sel_lane_next               = pc[1:0];
-        x_select_next[X_AMPLITUDE4] = 1'b1;
+        x_select_next[X_AMPLITUDE8] = 1'b1;
         y_select_next[Y_Q3]         = 1'b1;
         z_select_next[Z_ROUND]      = 1'b1;
       end
@@ -343,7 +346,7 @@ module fit_unit #(
   assign x_source[X_Q1]         = FW'(cell_z) ^ {FW{invert}};
   assign x_source[X_CONSTANT]   = FW'(x_constant);
   assign x_source[X_AMPLITUDE]  = amplitude_sel;
-  assign x_source[X_AMPLITUDE4] = amplitude_sel <<< 2;
+  assign x_source[X_AMPLITUDE8] = amplitude_sel <<< 3;
   assign x_source[X_ANGLE]      = angle_sel;
   assign x_source[X_Q2]         = FW'(q2);
   assign x_source[X_PHASE]      = FW'(signed'(phase_pick)) <<< 16;
@@ -364,7 +367,7 @@ module fit_unit #(
   assign z_source[Z_Q3]    = q3;
   assign z_source[Z_Q2]    = q2;
   assign z_source[Z_HALF]  = 26'h2000000;
-  assign z_source[Z_ROUND] = 26'd256;
+  assign z_source[Z_ROUND] = 26'd128;
   assign z_source[Z_TRIM]  = {{3{trim_scale[15]}}, trim_scale[15:1], 1'b1, 7'd0};
 
   always_comb begin
@@ -549,6 +552,10 @@ module fit_unit #(
     return value[9:0];
   endfunction
 
+  function automatic logic clipped_signed10(input logic signed [FW-1:0] value);
+    return (value > FW'(511)) || (value < -FW'(512));
+  endfunction
+
   // WRITE BACK
   logic                 write_q3;
   logic                 write_q2;
@@ -615,6 +622,7 @@ module fit_unit #(
       logic [15:0] res_gain_q;
       logic [15:0] res_phase_q;
       logic [9:0]  res_trim_q;
+      logic        res_trim_clipped_q;
 
       assign reset_load = !rst_n;
 
@@ -699,7 +707,7 @@ module fit_unit #(
         if (!rst_n) begin
           res_gain_q <= 16'd0;
         end else begin
-          res_gain_q <= clamp_unsigned16(FW'(cell_z >>> 9));
+          res_gain_q <= clamp_unsigned16(FW'(cell_z >>> 8));
         end
       end
 
@@ -729,11 +737,17 @@ module fit_unit #(
         res_trim_q <= clamp_signed10(cell_y >>> 12);
       end
 
+      // Clip flag, clocked with the trim
+      always_ff @(posedge res_trim_clk) begin
+        res_trim_clipped_q <= clipped_signed10(cell_y >>> 12);
+      end
+
       assign res_amplitude[16*l +: 16] = res_amplitude_q;
       assign res_offset[16*l +: 16]    = res_offset_q;
       assign res_gain[16*l +: 16]      = res_gain_q;
       assign res_phase[16*l +: 16]     = res_phase_q;
       assign res_trim[10*l +: 10]      = res_trim_q;
+      assign res_trim_clipped[l]       = res_trim_clipped_q;
     end
   endgenerate
 

@@ -166,10 +166,12 @@ module kcal #(
   logic [63:0]  cal_offset;
   logic [63:0]  cal_gain;
   logic [39:0]  cal_trim;
+  logic [3:0]   cal_trim_clipped;
   logic [3:0]   est_wen;
   logic [63:0]  est_offset;
   logic [63:0]  est_gain;
   logic [39:0]  est_trim;
+  logic [3:0]   est_trim_clipped;
   logic [3:0]   est_swap_lane;
   logic         tbl_req;
   logic [2:0]   tbl_slot;
@@ -187,6 +189,7 @@ module kcal #(
   logic [63:0]  shadow_offset;
   logic [63:0]  shadow_gain;
   logic [39:0]  shadow_trim;
+  logic [3:0]   clipped_trim_write;
   logic [63:0]  active_offset;
   logic [63:0]  active_gain;
   logic [39:0]  active_trim;
@@ -206,11 +209,13 @@ module kcal #(
     .cal_offset         (cal_offset),
     .cal_gain           (cal_gain),
     .cal_trim           (cal_trim),
+    .cal_trim_clipped   (cal_trim_clipped),
     .cal_ack            (cal_ack),
     .est_wen            (est_wen),
     .est_offset         (est_offset),
     .est_gain           (est_gain),
     .est_trim           (est_trim),
+    .est_trim_clipped   (est_trim_clipped),
     .host_coef_swap     (host_coef_swap),
     .est_swap_req       (|est_swap_lane),
     .host_table_swap    (host_table_swap),
@@ -232,6 +237,7 @@ module kcal #(
     .shadow_offset      (shadow_offset),
     .shadow_gain        (shadow_gain),
     .shadow_trim        (shadow_trim),
+    .clipped_trim_write (clipped_trim_write),
     .active_offset      (active_offset),
     .active_gain        (active_gain),
     .active_trim        (active_trim),
@@ -298,29 +304,30 @@ module kcal #(
   logic [63:0] res_amplitude;
 
   sequencer #(.SOLVER_CELLS(SOLVER_CELLS)) u_sequencer (
-    .clk           (core_clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .cal_start     (cal_start),
-    .settle_cycles (settle_cycles),
-    .phase_inc     (phase_inc),
-    .trim_scale    (trim_scale),
-    .samples       (samples),
-    .sample_valid  (sample_valid),
-    .sample_frame  (sample_frame),
-    .tone_en       (s_tone_en),
-    .busy          (cal_busy),
-    .done          (cal_done),
-    .solve_cycles  (solve_cycles),
-    .res_offset    (res_offset),
-    .res_gain      (res_gain),
-    .res_phase     (res_phase),
-    .res_amplitude (res_amplitude),
-    .cal_wen       (cal_wen),
-    .cal_ack       (cal_ack),
-    .cal_offset    (cal_offset),
-    .cal_gain      (cal_gain),
-    .cal_trim      (cal_trim)
+    .clk              (core_clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .cal_start        (cal_start),
+    .settle_cycles    (settle_cycles),
+    .phase_inc        (phase_inc),
+    .trim_scale       (trim_scale),
+    .samples          (samples),
+    .sample_valid     (sample_valid),
+    .sample_frame     (sample_frame),
+    .tone_en          (s_tone_en),
+    .busy             (cal_busy),
+    .done             (cal_done),
+    .solve_cycles     (solve_cycles),
+    .res_offset       (res_offset),
+    .res_gain         (res_gain),
+    .res_phase        (res_phase),
+    .res_amplitude    (res_amplitude),
+    .cal_wen          (cal_wen),
+    .cal_ack          (cal_ack),
+    .cal_offset       (cal_offset),
+    .cal_gain         (cal_gain),
+    .cal_trim         (cal_trim),
+    .cal_trim_clipped (cal_trim_clipped)
   );
 
   // BACKGROUND ESTIMATORS
@@ -335,37 +342,38 @@ module kcal #(
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_estimator
     estimator #(.LANE(lane)) u_estimator (
-      .clk            (core_clk),
-      .rst_n          (rst_n),
-      .sample_a       (corrected[16*lane+:16]),
-      .sample_a_prev  (corrected[16*((lane+7)%8)+:16]),
-      .sample_a_next  (corrected[16*(lane+1)+:16]),
-      .sample_b       (corrected[16*(lane+4)+:16]),
-      .sample_b_prev  (corrected[16*(lane+3)+:16]),
-      .sample_b_next  (corrected[16*((lane+5)%8)+:16]),
-      .y_valid        (corrected_valid[0]),
-      .y_frame        (corrected_frame[0]),
-      .block_log2     (block_log2),
-      .bg_enable      (bg_enable),
-      .dead_band      (dead_band),
-      .step_offset    (step_offset),
-      .step_gain      (step_gain),
-      .step_trim      (step_trim),
-      .active_offset  (active_offset[16*lane+:16]),
-      .active_gain    (active_gain[16*lane+:16]),
-      .active_trim    (active_trim[10*lane+:10]),
-      .reference_mag  (block_mag[15:0]),
-      .reference_corr (block_corr[16:0]),
-      .block_mag      (block_mag[16*lane+:16]),
-      .block_corr     (block_corr[17*lane+:17]),
-      .shadow_wen     (est_wen[lane]),
-      .shadow_offset  (est_offset[16*lane+:16]),
-      .shadow_gain    (est_gain[16*lane+:16]),
-      .shadow_trim    (est_trim[10*lane+:10]),
-      .swap_req       (est_swap_lane[lane]),
-      .status_mean    (est_mean[16*lane+:16]),
-      .status_mag     (est_mag[16*lane+:16]),
-      .status_corr    (est_corr[16*lane+:16])
+      .clk                 (core_clk),
+      .rst_n               (rst_n),
+      .sample_a            (corrected[16*lane+:16]),
+      .sample_a_prev       (corrected[16*((lane+7)%8)+:16]),
+      .sample_a_next       (corrected[16*(lane+1)+:16]),
+      .sample_b            (corrected[16*(lane+4)+:16]),
+      .sample_b_prev       (corrected[16*(lane+3)+:16]),
+      .sample_b_next       (corrected[16*((lane+5)%8)+:16]),
+      .y_valid             (corrected_valid[0]),
+      .y_frame             (corrected_frame[0]),
+      .block_log2          (block_log2),
+      .bg_enable           (bg_enable),
+      .dead_band           (dead_band),
+      .step_offset         (step_offset),
+      .step_gain           (step_gain),
+      .step_trim           (step_trim),
+      .active_offset       (active_offset[16*lane+:16]),
+      .active_gain         (active_gain[16*lane+:16]),
+      .active_trim         (active_trim[10*lane+:10]),
+      .reference_mag       (block_mag[15:0]),
+      .reference_corr      (block_corr[16:0]),
+      .block_mag           (block_mag[16*lane+:16]),
+      .block_corr          (block_corr[17*lane+:17]),
+      .shadow_wen          (est_wen[lane]),
+      .shadow_offset       (est_offset[16*lane+:16]),
+      .shadow_gain         (est_gain[16*lane+:16]),
+      .shadow_trim         (est_trim[10*lane+:10]),
+      .shadow_trim_clipped (est_trim_clipped[lane]),
+      .swap_req            (est_swap_lane[lane]),
+      .status_mean         (est_mean[16*lane+:16]),
+      .status_mag          (est_mag[16*lane+:16]),
+      .status_corr         (est_corr[16*lane+:16])
     );
   end
 
@@ -445,6 +453,7 @@ module kcal #(
     .lane_in_reset      (lane_in_reset),
     .fill_error         (fill_error),
     .hold_timeout       (hold_timeout),
+    .clipped_trim_write (clipped_trim_write),
     .release_fill       (release_fill),
     .solve_cycles       (solve_cycles),
     .shadow_offset      (shadow_offset),

@@ -46,6 +46,7 @@ module regfile #(
   input  logic [3:0]  lane_in_reset,
   input  logic [3:0]  fill_error,
   input  logic        hold_timeout,
+  input  logic [3:0]  clipped_trim_write,
   input  logic [15:0] release_fill,
   input  logic [31:0] solve_cycles,
   input  logic [63:0] shadow_offset,
@@ -63,7 +64,7 @@ module regfile #(
   input  logic [63:0] est_corr
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4B43_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4B43_0101;
 
   localparam logic [6:0] ADDR_ID           = 7'h00;
   localparam logic [6:0] ADDR_CTRL         = 7'h01;
@@ -289,13 +290,13 @@ module regfile #(
 
   // EVENTS
   // A lane already in reset when core leaves reset is not an event, so the previous level resets to ones.
-  logic [3:0] lane_reset_prev;
-  logic [9:0] events_q;
-  logic [9:0] events_set;
-  logic [9:0] events_clear;
+  logic [3:0]  lane_reset_prev;
+  logic [13:0] events_q;
+  logic [13:0] events_set;
+  logic [13:0] events_clear;
 
-  assign events_set   = {cal_refused, hold_timeout, fill_error, lane_in_reset & ~lane_reset_prev};
-  assign events_clear = write_events ? acc_wdata[9:0] : 10'd0;
+  assign events_set   = {clipped_trim_write, cal_refused, hold_timeout, fill_error, lane_in_reset & ~lane_reset_prev};
+  assign events_clear = write_events ? acc_wdata[13:0] : 14'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -361,7 +362,7 @@ module regfile #(
       ADDR_CTRL[3:0]:         misc_data = {20'd0, block_log2_q, frame_log2_q, 1'b0, auto_realign_q, inl_enable_q,
                                            bg_enable_q};
       ADDR_STATUS[3:0]:       misc_data = status_word;
-      ADDR_EVENTS[3:0]:       misc_data = {22'd0, events_q};
+      ADDR_EVENTS[3:0]:       misc_data = {18'd0, events_q};
       ADDR_SETTLE[3:0]:       misc_data = {16'd0, settle_q};
       ADDR_PHASE_INC[3:0]:    misc_data = {8'd0, phase_inc_q};
       ADDR_TRIM_SCALE[3:0]:   misc_data = {16'd0, trim_scale_q};

@@ -24,7 +24,8 @@ module sequencer #(
   input  logic        cal_ack,
   output logic [63:0] cal_offset,
   output logic [63:0] cal_gain,
-  output logic [39:0] cal_trim
+  output logic [39:0] cal_trim,
+  output logic [3:0]  cal_trim_clipped
 );
 
   localparam int WIDTH = 26;
@@ -68,6 +69,7 @@ module sequencer #(
   logic                    fit_start_final;
   logic                    fit_done;
   logic [39:0]             res_trim;
+  logic [3:0]              res_trim_clipped;
   logic                    next_row;
 
   // CONTROL
@@ -285,29 +287,31 @@ module sequencer #(
   fit_unit #(
     .WIDTH (WIDTH)
   ) u_fit (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .start_lane    (fit_start_lane),
-    .lane          (lane),
-    .start_final   (fit_start_final),
-    .trim_scale    (trim_scale),
-    .r_in          (r_entries),
-    .busy          (),
-    .done          (fit_done),
-    .res_offset    (res_offset),
-    .res_gain      (res_gain),
-    .res_phase     (res_phase),
-    .res_amplitude (res_amplitude),
-    .res_trim      (res_trim)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .start_lane       (fit_start_lane),
+    .lane             (lane),
+    .start_final      (fit_start_final),
+    .trim_scale       (trim_scale),
+    .r_in             (r_entries),
+    .busy             (),
+    .done             (fit_done),
+    .res_offset       (res_offset),
+    .res_gain         (res_gain),
+    .res_phase        (res_phase),
+    .res_amplitude    (res_amplitude),
+    .res_trim         (res_trim),
+    .res_trim_clipped (res_trim_clipped)
   );
 
   // COEFFICIENT WRITES
   // The four lanes' results go to the shadow set in one write, which swap_ctrl takes once the set is unlocked,
   // together with the swap request. The write is held until then, so a result is never lost. The results
   // stay in the fit registers until the next calibration, so they need no copy here.
-  assign cal_offset = res_offset;
-  assign cal_gain   = res_gain;
-  assign cal_trim   = res_trim;
+  assign cal_offset       = res_offset;
+  assign cal_gain         = res_gain;
+  assign cal_trim         = res_trim;
+  assign cal_trim_clipped = res_trim_clipped;
 
 endmodule

@@ -10,11 +10,13 @@ module swap_ctrl (
   input  logic [63:0]  cal_offset,
   input  logic [63:0]  cal_gain,
   input  logic [39:0]  cal_trim,
+  input  logic [3:0]   cal_trim_clipped,
   output logic         cal_ack,
   input  logic [3:0]   est_wen,
   input  logic [63:0]  est_offset,
   input  logic [63:0]  est_gain,
   input  logic [39:0]  est_trim,
+  input  logic [3:0]   est_trim_clipped,
   input  logic         host_coef_swap,
   input  logic         est_swap_req,
   input  logic         host_table_swap,
@@ -36,6 +38,7 @@ module swap_ctrl (
   output logic [63:0]  shadow_offset,
   output logic [63:0]  shadow_gain,
   output logic [39:0]  shadow_trim,
+  output logic [3:0]   clipped_trim_write,
   output logic [63:0]  active_offset,
   output logic [63:0]  active_gain,
   output logic [39:0]  active_trim,
@@ -123,6 +126,21 @@ module swap_ctrl (
   assign shadow_offset = shadow_offset_q;
   assign shadow_gain   = shadow_gain_q;
   assign shadow_trim   = shadow_trim_q;
+
+  // CLIPPED TRIM WRITES
+  // Built from the same selects as the shadow trim above, so a write that the host or the lock drops reports
+  // no clip.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (host_hit[lane]) begin
+        clipped_trim_write[lane] = 1'b0;
+      end else if (cal_take) begin
+        clipped_trim_write[lane] = cal_trim_clipped[lane];
+      end else begin
+        clipped_trim_write[lane] = est_hit[lane] && est_trim_clipped[lane];
+      end
+    end
+  end
 
   // COEFFICIENT SWAP
   // The pending flag is kept once per slot, and each copy issues that slot's token, so no net fans out to

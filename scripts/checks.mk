@@ -16,8 +16,8 @@ SPEF_FF ?= $(FLOW_DIR)/6_final_ff.spef
 # The specification's 52% of the core, cells, taps and macros, within a point.
 UTIL_TARGET ?= 52
 # The RTL folder as design.json names it, which the reset check's bad input
-# copies: the release 1.1 sources stand in build/eco/src/rtl.
-XCHECK_RTL ?= build/eco/src/rtl
+# copies.
+XCHECK_RTL ?= rtl
 LAYOUT_FLAGS ?=
 
 # The flow's own OPENROAD carries its flags already, so only its first word,

@@ -1,18 +1,11 @@
-include = ["signoff/kcal.limits.toml", "signoff/kcal_eco.toml"]
+include = "signoff/kcal.limits.toml"
 design = "design.json"
 patience = 4
 
-# Release 1.1 is the routed 1.0 database with the functional ECO of eco/,
-# so the netlist of record is the changed RTL's synthesis.
 [files]
-synth = "build/eco/1_synth.v"
-odb = "build/eco/final.odb"
-gds = "build/eco/final.gds"
-
-# FROZEN
-# The ECO starts from the final database of release 1.0. Its [frozen] table
-# stands in signoff/kcal_eco.toml, which flow/eco_frozen.py writes from the
-# ECO's list of removed gates.
+synth = "build/flow/1_synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 # MACROS
 [[macro]]
@@ -107,4 +100,4 @@ reason = "test controls that stay constant in functional operation and change on
 # drawn mutant. It still has to pass in the mutants and coverage checks.
 [[extra_bench]]
 top = "tone_tb"
-files = ["build/eco/src/tb/tone_tb.sv"]
+files = ["tb/tone_tb.sv"]
