@@ -15,25 +15,24 @@ DEF, netlists, LEF, Liberty views and SDCs (equal checksums), and its sign-off r
 gave the same figures, so they hold for the release. Figures that rest on the SRAM
 macros' typical-only views (timing through a macro, power, IR drop) are estimates.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 is a functional ECO of the routed 1.0 database, so the macro keeps
-its outline, ports, pin shapes and pin order, and no 1.0 cell moved (the frozen
-check of sign-off). What changes for the top:
+Release 1.2 is a new run of the flow on the current RTL, which holds the 1.1
+functions and the full-range gain division. The floorplan script sets the same
+outline, macro positions and pin edges and ranges as in 1.0, and the pin placer
+sets the exact positions inside them, so a pin can sit elsewhere in its range than
+in 1.1. What changes for the top:
 
 * ``ID`` reads 0x4B430101, and ``EVENTS[13:10]`` report a clipped trim written
   into a lane's shadow set (interface specification, register map).
-* 666 spare cells in 74 groups (runs/spares_1_1.tsv) are in the core, for
-  metal-only changes after tape-out. Each group holds two inverters, a NAND2, a
-  NOR2, an AOI21, an OAI21, a buffer, a scan flop and its tie cell.
-* Scan chains 8, 9 and 10 hold 729, 738 and 729 flops (one, nine and one more
-  than in 1.0). The other chains are unchanged.
-* Every hand-off view is rebuilt from the 1.1 database by ``make handoff`` in
-  build/eco/.
+* ``CAL_GAIN`` covers its whole field, up to 65535.
+* The layout carries no spare cells. The 666 spares of 1.1 came with its ECO.
+* Every hand-off view is rebuilt from the 1.2 database by ``make handoff`` in
+  build/flow/.
 
-The tables below give the 1.0 figures unless they name release 1.1. The 1.1
-figures stand in runs/release_1_1.rst.
+The tables below give the 1.0 figures unless they name release 1.2. The 1.2
+figures stand in runs/release_1_2.rst.
 
 Pins
 ----

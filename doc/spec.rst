@@ -44,15 +44,8 @@ errors in the background. ``swap_ctrl`` holds the shadow and active coefficient
 sets and the table half select. ``cfg_port`` and ``regfile`` serve the register
 port on the west edge.
 
-Release 1.1 adds one function. ``EVENTS[13:10]`` report a clipped trim written
-into a lane's shadow set, so that firmware can see a bank at the end of its delay
-range, and ``ID`` reads 0x4B430101. The 1.0 RTL in rtl/ is frozen, because the
-1.0 database is rebuilt from it. The 1.1 RTL is rtl/ with the release 1.1 patch
-of eco/ applied (``make eco-src``), and it reaches the routed 1.0 database by a
-functional ECO that copies the fan-in cone of every changed register. The change
-therefore adds registers beside existing ones, and of the existing registers only
-the read data register of ``regfile`` changes, for ``ID`` and the new ``EVENTS``
-bits (run record "RTL change of release 1.1").
+``EVENTS[13:10]`` report a clipped trim written into a lane's shadow set, so that
+firmware can see a bank at the end of its delay range.
 
 Clocks and modes
 ----------------
@@ -330,7 +323,14 @@ divisions, which gives a, b and c in x = c + a cos(theta) + b sin(theta). The
 amplitude is A = sqrt(a^2 + b^2) and the phase is atan2(-b, a), both by a CORDIC
 cell in vectoring mode. Offset, amplitude and phase are rounded half up (a half is
 added before the final shift), the gain comes from a CORDIC division whose start
-value does the rounding, and the trim product is exact and floored. Every result
+value does the rounding, and the trim product is exact and floored. A linear cell
+that starts at shift 0 converges only for quotients below 2, so the gain division
+takes the sum of the four amplitudes over 8 A_L, which is half the gain. Every gain
+up to 65535/16384 is then in range, and a larger one drives the quotient to its
+limit of just under 2, which saturates to 65535. The other divisions give the fitted
+terms over 2048. Where the lane phase step lies at least 2^15 from 0 and from 2^23,
+no 12-bit record gives a term above 2,895 LSB, so those quotients stay below 2 as
+well. Every result
 saturates to its field. The formats are in the interface specification. The
 sequencer then raises one write for all four lanes, taken straight from the fit's
 result registers, and holds it until ``swap_ctrl`` takes it with the shadow set
@@ -990,47 +990,6 @@ on a synchronizer's first stage. The floorplan script turns every plain flop int
 its scan twin. The 12 reset-synchronizer flops keep their asynchronous clear and
 stay off the chains, because ASAP7 has no scan flop with one. Clock gates are ICG
 cells with SE on ``scan_en``.
-
-Functional ECO
-~~~~~~~~~~~~~~
-
-Release 1.1 changes the RTL after release 1.0 was signed off, and the change is
-taken on the routed 1.0 database rather than by a new closure. The 1.0 RTL and
-bench stay in rtl/ and tb/, so make still rebuilds the 1.0 database, and the
-change is a patch in eco/ that make applies to a copy. The ECO stage then runs as
-follows:
-
-* The patched RTL goes through the 1.0 synthesis script unchanged.
-* Every register, clock gate and macro input and every output port of the new
-  netlist is compared with the 1.0 netlist. A cone with the same structure is
-  unchanged. A cone of another structure (synthesis restructures a whole unit
-  whose RTL changed) is simulated in both netlists over 65,536 biased random
-  vectors, and a difference marks it changed. The sign-off equivalence check then
-  proves the result against the new netlist.
-* The cones of the new and changed registers are copied into the routed
-  database. A net of the new netlist whose structure the routed netlist already
-  has is taken from there, and each such net gets one new buffer for its new
-  loads. Gates that no longer reach a pin are removed.
-* A new flop becomes a scan flop, takes the clock leaf and scan enable of the
-  nearest flop behind the same clock gate or port, and follows that flop in its
-  chain, so chains stay within their domains.
-* Only new cells are sized, buffered and legalized, with every other cell locked
-  and every other net held. The nets whose pins changed lose their wires and are
-  routed again incrementally.
-* The 1.0 hold rounds, final stage and hand-off views then run on the patched
-  database, in build/eco.
-
-Spare cells
-~~~~~~~~~~~
-
-The same ECO places about 1% of the logic cells as spares for later metal-only
-changes. A group holds two inverters, a NAND2, a NOR2, an AOI21, an OAI21, a
-buffer and a scan flop, with a tie cell of its own. The groups are shared out
-among the units in proportion to each unit's cell area in the routed database,
-and each unit's groups stand at the centres of as many clusters of its cells.
-Inputs are tied low. The gates are dont_touch. The flop is left free, with its
-clock on the nearest ungated leaf, because a dont_touch flop stops the tree
-builder. The spares count in utilization.
 
 Area
 ----
