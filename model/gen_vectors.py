@@ -215,6 +215,38 @@ def formula_tone_case(seed, phase_inc, amplitude, trim_scale, settle):
     return words, results
 
 
+def clean_tone_case(phase_inc, amplitudes, trim_scale, settle):
+    """The formula tone of formula_tone_case with no offset, no skew and zero phase at sample 0.
+
+    The lane amplitudes are given, so a lane far below the others takes a gain up to the saturation
+    of CAL_GAIN.
+    """
+    levels = [round(256 * amplitude) for amplitude in amplitudes]
+
+    def sample(n, lane):
+        turn = ((phase_inc * n) % (1 << 24)) / float(1 << 24)
+        value = levels[lane] / 256.0 * math.cos(2.0 * math.pi * turn)
+        return max(-2048, min(2047, model.round_half_up(value)))
+
+    records = [[sample(4 * m + lane, lane) for m in range(model.RECORD_SAMPLES)]
+               for lane in range(model.LANES)]
+    results = model.calibration_results(records, phase_inc, trim_scale)
+
+    words = [0] * (TONE_PHASE + model.LANES)
+    words[0] = phase_inc
+    words[1] = trim_scale & 0xFFFF
+    words[2] = settle
+    words[3] = 1
+    for lane in range(model.LANES):
+        words[28 + lane] = levels[lane]
+        words[8 + lane] = results[lane]["offset"] & 0xFFFF
+        words[12 + lane] = results[lane]["gain"] & 0xFFFF
+        words[16 + lane] = results[lane]["phase"] & 0xFFFF
+        words[20 + lane] = results[lane]["amplitude"] & 0xFFFF
+        words[24 + lane] = results[lane]["trim"] & 0x3FF
+    return words, results
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     words, saturated = correction_case(11)
@@ -235,6 +267,11 @@ def main():
     words, results = straddle_case(24, 37, 1400.0, (179.6, 179.8, 180.2, 180.4), 1700, 280)
     path = write_words("calibration_4.hex", words)
     print("%s: %s" % (path, results))
+
+    for name, amplitude in (("calibration_5.hex", 480.0), ("calibration_6.hex", 40.0)):
+        words, results = clean_tone_case(0xEB3E1F, (1600.0, amplitude, 1600.0, 1600.0), 0, 256)
+        path = write_words(name, words)
+        print("%s: %s" % (path, results))
 
 
 if __name__ == "__main__":

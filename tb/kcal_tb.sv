@@ -3517,9 +3517,11 @@ module kcal_tb;
       reg_expect(A_SHADOW + 16'(4 * l + 1), 32'(cal_gain[l]), 32'hFFFFFFFF, "SHADOW_GAIN after calibration");
       reg_expect(A_SHADOW + 16'(4 * l + 2), 32'(shadow_trim[l] & 10'h3FF), 32'hFFFFFFFF, "SHADOW_TRIM after calibration");
     end
+    check_gain_against_model(A_SHADOW, "first calibration");
     expect_clips(clips, $sformatf("first calibration, TRIM_SCALE %0d", trim_scale));
     wait_status_clear(32'h8, 50, "calibration swap");
     check_active_matches_shadow("after calibration");
+    check_gain_against_model(A_ACTIVE, "first calibration, after the commit");
 
     // the calibrated set is in the output
     push_set(active_half, 1'b0, -1);
@@ -3528,8 +3530,14 @@ module kcal_tb;
     mode = MODE_EXACT;
     wait_frames(12);
     second_calibration(case_number, clips);
-    expect_clips(second_clips, "second calibration, some frames after its results");
-    clear_clips(second_clips, CLIP_BITS, "second calibration", clips);
+
+    // gain range
+    if (case_number == 3) begin
+      second_calibration(4, second_clips);
+      second_calibration(5, second_clips);
+    end
+    expect_clips(second_clips, "last calibration, some frames after its results");
+    clear_clips(second_clips, CLIP_BITS, "last calibration", clips);
     command(CMD_CAL_START);
     reg_expect(A_STATUS, 32'h2, 32'h6, "STATUS after a second cal_start");
   endtask
@@ -3546,15 +3554,29 @@ module kcal_tb;
       fail($sformatf("%s: EVENTS 0x%08h shows a trim clip while STATUS 0x%08h has no cal_done", what, events, status));
   endtask
 
-  // TRIM_SCALE of the second calibration. In case 1 the lane with the second largest first phase lands
+  // SHADOW_GAIN or ACTIVE_GAIN of every lane against the model's CAL_GAIN of the loaded case
+  task automatic check_gain_against_model(input logic [15:0] base, input string what);
+    logic [31:0] data;
+    int expected;
+    for (int l = 0; l < 4; l++) begin
+      reg_read(base + 16'(4 * l + 1), data);
+      expected = int'(calibration_vec[12 + l][15:0]);
+      if (int'(data[15:0]) - expected > 32 || int'(data[15:0]) - expected < -32)
+        fail($sformatf("%s: lane %0d %s %0d, model %0d (tolerance 32)", what, l, (base == A_SHADOW) ? "SHADOW_GAIN" : "ACTIVE_GAIN", data[15:0], expected));
+    end
+  endtask
+
+  // TRIM_SCALE of a second calibration. In case 1 the lane with the second largest first phase lands
   // exactly on its end of the range, which is no clip, and a larger phase clips. Case 2 goes the other way
   // at full scale, and case 3 clips the two outer lanes of calibration_4.hex while its write is held.
+  // Cases 4 and 5 keep the scale of their files.
   function automatic int second_scale(input int case_number);
     int order [4];
     int lane;
     int magnitude;
     if (case_number == 2) return -32768;
     if (case_number == 3) return 32767;
+    if (case_number >= 4) return sext16(calibration_vec[1][15:0]);
     for (int l = 0; l < 4; l++) order[l] = l;
     for (int i = 0; i < 4; i++)
       for (int j = i + 1; j < 4; j++)
@@ -3644,9 +3666,12 @@ module kcal_tb;
   endtask
 
   // Case 1 takes a lane 2 reset and case 2 a realign when about 200 of the 512 samples per lane are captured,
-  // and both tones repeat on every frame, so the restarted capture must give the clean results again. Case 3
-  // runs the tone of calibration_4.hex, whose lane phases straddle half a turn at the first captured sample.
-  task automatic second_calibration(input int case_number, input logic [31:0] first_clips);
+  // and both tones repeat on every frame, so the restarted capture must give the clean results again. Cases 3
+  // to 5 run the tone of calibration_<case + 1>.hex undisturbed. In case 3 the lane phases straddle half a
+  // turn at the first captured sample. Cases 4 and 5 follow it in the case-3 run with lane 1 at 0.30 and 0.025
+  // of the others, and the second of them saturates CAL_GAIN.
+  task automatic second_calibration(input int case_number, input logic [31:0] previous_clips);
+    string file;
     logic [31:0] data;
     longint capture_start;
     longint disturbance;
@@ -3655,11 +3680,14 @@ module kcal_tb;
     int expected;
     int trim_scale;
     string what;
-    what = (case_number == 1) ? "lane 2 reset in the capture" : (case_number == 2) ? "realign written in the capture" : "phases across half a turn";
-    if (case_number == 3) begin
-      $readmemh("tests/cases/calibration_4.hex", calibration_vec);
+    what = (case_number == 1) ? "lane 2 reset in the capture" : (case_number == 2) ? "realign written in the capture" :
+           (case_number == 3) ? "phases across half a turn" : (case_number == 4) ? "lane 1 at 0.30 of the others" :
+           "lane 1 at 0.025 of the others";
+    if (case_number >= 3) begin
+      file = $sformatf("tests/cases/calibration_%0d.hex", case_number + 1);
+      $readmemh(file, calibration_vec);
       if (calibration_vec[0] === 64'hx || calibration_vec[0] == 0) begin
-        fail("tests/cases/calibration_4.hex is missing or empty");
+        fail($sformatf("%s is missing or empty", file));
         return;
       end
       tone_guard = longint'(calibration_vec[2][15:0]) - 40;
@@ -3667,8 +3695,8 @@ module kcal_tb;
       reg_write(A_TRIM_SCALE, calibration_vec[1][31:0]);
       reg_write(A_SETTLE, calibration_vec[2][31:0]);
     end
-    // the first results' clips are cleared, and the host shadow writes below set none
-    clear_clips(first_clips, CLIP_BITS, "first calibration", data);
+    // the previous results' clips are cleared, and the host shadow writes below set none
+    clear_clips(previous_clips, CLIP_BITS, "previous calibration", data);
     trim_scale = second_scale(case_number);
     reg_write(A_TRIM_SCALE, 32'(trim_scale & 16'hFFFF));
     for (int l = 0; l < 4; l++) write_shadow(l, shadow_offset[l] + 300, shadow_gain[l] - 200, shadow_trim[l] + 40 * (l + 1));
@@ -3728,7 +3756,7 @@ module kcal_tb;
     commit_watch = 1'b0;
     $display("calibration: %s at capture cycle %0d, s_tone_en fell %0d core cycles after it", what, disturbance - capture_start, core_cycle - disturbance);
     if (case_number == 3) hold_calibration_write(what);
-    if (case_number != 3 && core_cycle - disturbance < 256)
+    if ((case_number == 1 || case_number == 2) && core_cycle - disturbance < 256)
       fail($sformatf("%s: s_tone_en fell %0d core cycles after the gap, too early for a whole restarted capture", what, core_cycle - disturbance));
 
     count = 0;
@@ -3771,9 +3799,11 @@ module kcal_tb;
       if (result[2] != first_phase[l] && case_number == 1)
         $display("%s, lane %0d: CAL_PHASE %0d differs from the first calibration's %0d", what, l, result[2], first_phase[l]);
     end
+    check_gain_against_model(A_SHADOW, what);
     expect_clips(second_clips, $sformatf("%s, TRIM_SCALE %0d", what, trim_scale));
     wait_status_clear(32'h8, 50, "second calibration swap");
     check_active_matches_shadow(what);
+    check_gain_against_model(A_ACTIVE, {what, ", after the commit"});
     push_set(active_half, 1'b0, -1);
     set_current = set_count - 1;
     skip_until = core_cycle + 8;
@@ -3837,11 +3867,15 @@ module kcal_tb;
   // WATCHDOG
   initial begin : watchdog
     real limit;
+    int case_number;
     limit = 300000.0;
     if ($test$plusargs("watchdog_short")) limit = 20000.0;
-    // a calibration run solves twice
+    // a calibration run solves twice, and the case-3 run four times
     #(1.0);
-    if (test_name == "calibration" && !$test$plusargs("watchdog_short")) limit = 450000.0;
+    if (test_name == "calibration" && !$test$plusargs("watchdog_short")) begin
+      limit = 450000.0;
+      if ($value$plusargs("case=%d", case_number) && case_number == 3) limit = 900000.0;
+    end
     #(limit - 1.0);
     fail($sformatf("watchdog: run still going after %0.0f ns", limit));
     finish_bench();
