@@ -214,7 +214,9 @@ def main():
     columns = 4
     step = die.dx() // columns
     legend_top = die.yMin() - swatch
-    entries = [(layers[kind], text) for kind, text, _ in UNITS] + [(core_layer, "fill and tap cells"),
+    # The ECO and spare rows appear only where the database has such cells.
+    present = {kind_of(owner) for owner in unit.values()} | {"clock"}
+    entries = [(layers[kind], text) for kind, text, _ in UNITS if kind in present] + [(core_layer, "fill and tap cells"),
                                                                   (macro_layer, "SRAM macros"),
                                                                   (pin_layer, "pins, drawn larger")]
     for number, (layer, text) in enumerate(entries):

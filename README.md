@@ -7,47 +7,51 @@ calibrates the banks with a CORDIC Givens QR solver at startup and with four bac
 one flat ASAP7 level with four capture records (`fakeram7_128x64`) and eight INL tables (`fakeregfile_128x64`).
 The level is flat, so the timing that signoff reports is the flat timing of the block.
 
-![Routed kcal, release 1.1 ECO](runs/route.png)
+![Routed kcal, release 1.2](runs/route.png)
 
-The picture is the routed database of release 1.1 from its clean rebuild (runs/release_1_1.rst), drawn by
-scripts/layout_picture.py with the cells coloured by unit, the ECO's gates and buffers in cyan, the spare cells in
-white, the twelve macros and the three reserved M7 bands outlined, and the supply mesh left out. Each lane column
-holds its two table macros stacked at its west edge, the record macros stand in one stack at the east edge, and the
-register port is on the west edge. runs/route_1_0.png is release 1.0.
+The picture is the routed database of release 1.2 from its clean run (runs/release_1_2.rst), drawn by
+scripts/layout_picture.py with the cells coloured by unit, the twelve macros and the three reserved M7 bands outlined,
+and the supply mesh left out. Each lane column holds its two table macros stacked at its west edge, the record macros
+stand in one stack at the east edge, and the register port is on the west edge. runs/route_1_0.png and
+runs/route_1_1.png are releases 1.0 and 1.1.
 
 ## Releases
 
 **Release 1.0** is commit `d67b198` and is **signed off** in `func` and `shift` (runs/release_1_0.rst). Its commit
 rebuilds it.
 
-**Release 1.1** is commit `00059da` and is **signed off** in `func` and `shift` (runs/release_1_1.rst), and its commit rebuilds it with the 1.0 database on the way. It adds
-trim-clip event bits (`EVENTS[13:10]`, `ID` 0x4B430101), taken as a scripted functional ECO on the routed 1.0
-database, with 666 spare cells for later metal-only changes, and a unit bench of the solver's tone path. The 1.0 RTL
-and bench stay in rtl/ and tb/; the change is eco/kcal_1_1_rtl.patch and eco/kcal_1_1_tb.patch, which make applies
-to a copy in build/eco/src. The figures below come from the clean rebuild of `00059da`: `make signoff THREADS=6
-SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` from an empty build/, which built the 1.0 database, the ECO, the hand-off views,
-the full sign-off run and the own checks, and `signoff run signoff/kcal.toml --release` on its outputs. Both gave
-SIGNOFF PASS. Timing, power and IR drop through the SRAM macros rest on their typical-only views, so those figures are
-estimates.
+**Release 1.1** is commit `00059da` and is **signed off** in `func` and `shift` (runs/release_1_1.rst). Its commit
+rebuilds it with the 1.0 database on the way. It added trim-clip event bits (`EVENTS[13:10]`, `ID` 0x4B430101) by a
+scripted functional ECO on the routed 1.0 database, with 666 spare cells, and a unit bench of the solver's tone path.
 
-| target (requirements) | bar | release 1.0 | release 1.1 |
+**Release 1.2** is commit `12d5eaf` and is **signed off** in `func` and `shift` (runs/release_1_2.rst). It mends the
+calibration gain, which stopped at 32768 (2.0) for a lane below half the mean amplitude and now covers the whole
+`CAL_GAIN` field up to its saturation at 65535 (runs/rtl_change_1_2.rst, runs/bench_1_2.rst). The layout is a new
+run of the flow on the current RTL, which holds the 1.1 functions, so it has no spare cells. The figures below come
+from one clean run: a fresh clone with an empty build/ ran `make signoff THREADS=6 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record`, which built the database, the hand-off views, the full sign-off run and the own checks, and
+`signoff run signoff/kcal.toml --release` ran on its outputs. Both gave SIGNOFF PASS. The clone's flow stages ran at
+`9119303`, whose RTL, constraints and flow scripts are those of `12d5eaf`, and the clone was moved to `12d5eaf`
+before sign-off. Timing, power and IR drop through the SRAM macros rest on their typical-only views, so those
+figures are estimates.
+
+| target (requirements) | bar | release 1.1 (ECO) | release 1.2 (new run) |
 |---|---|---|---|
-| core clock 1.0625 GHz, lanes 531.25 MHz, cfg 125 MHz at SS and FF with 5% OCV and extracted parasitics | no negative slack in `func` and `shift` | setup +16.5 ps (SS), hold +2.1 ps (FF) | setup +6.2 ps (SS, `func`), hold +2.2 ps (FF, both modes); `shift` setup +1986.4 ps |
-| slew, capacitance | Liberty and SDC limits | met | met; clock-pin slew at most 29.96 ps at TT |
-| throughput, solver, latency | 8 samples a cycle; solve cycles x cells at most 540,000; latency at most 25 cycles, equal on every lane, within one cycle across power-ups | 8; 521,544; 21 | 8; 173,848 x 3 = 521,544; 21 in the bench; 100 drawn lane-phase sets on the final netlist: 18 or 19 cycles from the arrival, equal on every lane, at most 21 from own pins (`make latency-final`) |
-| outline, utilization | 1.6:1, 52% (own check, within a point) | 210.384 x 131.490 um, 51.92% | outline, pins and pin order unchanged (frozen check); 52.37% with the spares |
+| core clock 1.0625 GHz, lanes 531.25 MHz, cfg 125 MHz at SS and FF with 5% OCV and extracted parasitics | no negative slack in `func` and `shift` | setup +6.2 ps (SS, `func`), hold +2.2 ps (FF) | setup +2.5 ps (SS, `func`), hold +2.3 ps (FF, both modes); `shift` setup +1985.2 ps |
+| slew, capacitance | Liberty and SDC limits | met | met; worst slew 277.1 ps of 320 ps; clock-pin slew at most 28.8 ps at TT |
+| throughput, solver, latency | 8 samples a cycle; solve cycles x cells at most 540,000; latency at most 25 cycles, equal on every lane, within one cycle across power-ups | 8; 521,544; 21 | 8; 173,848 x 3 = 521,544; 21 in the bench; 100 drawn lane-phase sets on the final netlist: 18 or 19 cycles from the arrival, equal on every lane, at most 21 from own pins |
+| outline, utilization | 1.6:1, 52% (own check, within a point) | 210.384 x 131.490 um; 52.37% with the spares | 210.384 x 131.490 um; 52.21% |
 | SLVT share, M7 bands | at most 28%; no shape in the bands, no signal above M7 | 0%; met | 0%; met |
-| static IR drop | 2% per rail | 1.33% (estimate) | VDD 1.16%, VSS 1.33% (9.33 mV) (estimate) |
-| clock trees | 80 ps skew, 350 ps (within 25 ps) insertion, core and each lane; SRAM clocks no later than their drivers | core 42.8 ps, 339.6 ps | core 41.5 ps, 346.6 ps; lanes 6.2 to 7.4 ps, 350.8 to 352.4 ps; every SRAM clock pin ahead of its drivers |
-| crossings | 700 ps, spread under 150 ps at SS and FF, table clean | clean; 512.4 ps, 97.9 ps | clean: 436 paths in the six planned pairs, at most 512.5 ps (SS) and 245.3 ps (FF), spread at most 98.1 ps |
-| scan, reset | 16 chains shift; no control output unknown after reset | pass | 16 chains pass (spare flops off the chains); reset run passes |
-| equiv, rtl | final netlist equal to the resynthesized netlist and to the RTL | rtl passes | both pass |
-| frozen | no 1.0 cell moved, ports, pins, pin order, outline | not applicable | passes: 1,454 cells added, 250 dead gates removed (each listed under except), 5 resized, none moved; 4,660 nets rerouted |
-| spares | about 1% of the logic cells, by unit area, tied, gates dont_touch | none | 666 cells in 74 groups, 592 spares for 59,073 unit cells (runs/spares_1_1.tsv) |
-| routing, DRC, LVS | clean | clean | clean: 0 open nets of 71,872, 0 violations; lvs and drc pass |
-| power | sustained workload | 134.16 mW (estimate) | 134.32 mW, 102.74 mW in the macros (estimate) |
-| mutants, coverage | signoff's bars | 26 of 30, 19 of 20; 98.8%, 98.0% | 27 of 30 (26 in the release run), 19 of 20; 98.9% of lines, 98.3% of branches |
-| sign-off | SIGNOFF PASS in `func` and `shift` | SIGNOFF PASS with the release bars | SIGNOFF PASS in the full run and with the release bars |
+| static IR drop | 2% per rail | VDD 1.16%, VSS 1.33% (estimate) | VDD 1.08%, VSS 1.43% (10.0 mV) (estimate) |
+| clock trees | 80 ps skew, 350 ps (within 25 ps) insertion, core and each lane; SRAM clocks no later than their drivers | core 41.5 ps, 346.6 ps; lanes 6.2 to 7.4 ps, 350.8 to 352.4 ps | core 48.9 ps, 338.9 ps; lanes 7.2 to 11.0 ps, 352.4 to 354.3 ps; every SRAM clock pin ahead of its drivers |
+| crossings | 700 ps, spread under 150 ps at SS and FF, table clean | clean; 512.5 ps (SS), 245.3 ps (FF), spread 98.1 ps | clean: 436 paths in the six planned pairs, at most 467.8 ps (SS) and 223.7 ps (FF), spread at most 83.9 ps |
+| scan, reset | 16 chains shift; no control output unknown after reset | pass | 16 chains pass; reset run passes |
+| equiv, rtl | final netlist equal to the synthesized netlist and to the RTL | both pass | both pass (9,753 and 9,975 registers) |
+| gain range | `CAL_GAIN` up to 65535, saturating beyond | stops at 32768 | lane 1 at 0.30 of the others: 45058 (model 45056); at 0.025: 65535 |
+| routing, DRC, LVS | clean | clean | clean: 0 open nets of 71,728, 0 violations; lvs and drc pass |
+| power | sustained workload | 134.32 mW (estimate) | 134.19 mW, 102.75 mW in the macros (estimate) |
+| mutants, coverage | signoff's bars | 27 of 30 (26 in the release run), 19 of 20; 98.9%, 98.3% | 27 of 30 in both runs (one more proved equivalent), 19 of 20; 98.9% of lines, 98.3% of branches |
+| sign-off | SIGNOFF PASS in `func` and `shift` | SIGNOFF PASS in the full run and with the release bars | SIGNOFF PASS in the full run (28 checks) and with the release bars |
 
 ## Status
 
@@ -56,28 +60,28 @@ reference model and vectors; full-size RTL and the twelve-run bench; constraints
 from synthesis to hand-off views; the 52% outline, floorplan, power grid, clock trees, crossing table, hold and
 slew; own checks for what signoff does not measure, each seen to fail on a bad input (runs/release_1_0.rst).
 
-Closed in release 1.1:
-- specification and interface of `EVENTS[13:10]` and `ID`, reference model, RTL patch (runs/rtl_change_1_1.rst)
-- bench checks of the clip bits in the calibration, background and regport runs, each seen to fail on a faulty
-  copy of the RTL (runs/bench_1_1.rst); signoff bench, coverage and mutants pass on the 1.1 RTL
-- the ECO stage, `make eco-patch`: cone diff of the two synthesized netlists, patch and spare cells on the routed
-  1.0 database, repair of new gates only, incremental route (runs/eco_1_1.rst); equiv, rtl and frozen pass
-- the ECO routes every clock trunk net again with its non-default rule; run D1, with the rule taken off, left 23
-  trunk nets open and failed sign-off (runs/signoff_1_1_d1.rst), run D2 passes (runs/signoff_1_1_d2.rst)
-- the tone-path unit bench (tb/tone_tb.sv, runs/tone_test.rst): it runs in signoff's mutants and coverage as an extra
-  bench, and `make tone-mutants` shows it failing on each of the three tone-path survivors
-- the clean rebuild and the release run, SIGNOFF PASS in both, every own check passing and failing on its bad input
-  (runs/release_1_1.rst)
+Closed in release 1.1 (commit `00059da`): `EVENTS[13:10]` and `ID`, their bench checks, the functional ECO with spare
+cells on the routed 1.0 database, and the tone-path unit bench (runs/release_1_1.rst).
+
+Closed in release 1.2:
+- the gain division in `fit_unit` divides by 8 A_L, so `CAL_GAIN` covers its field and saturates at 65535; the
+  specification says why the other divisions stay in range (runs/rtl_change_1_2.rst)
+- the bench's case-3 calibration run adds calibrations with lane 1 at 0.30 and 0.025 of the others, and every
+  calibration checks the shadow and active gain against the model; the run fails on a copy without the mend
+  (runs/bench_1_2.rst); signoff bench, coverage and mutants pass on the changed RTL
+- rtl/ and tb/ hold the 1.1 patches, and the build is one flow run again; the 1.1 ECO scripts stay in the tree
+- the clean run and the release run, SIGNOFF PASS in both, every own check passing and failing on its bad input
+  (runs/release_1_2.rst)
 
 Open:
-- The ECO's detailed route stops with DRT-1231 (a pin without an access point) on pins of nets that the ECO did not
-  touch; the cause is not found (runs/eco_1_1.rst). The stage destroys those nets' wires and routes again, up to six
-  attempts; run D2 and the release run routed clean on their fifth.
+- Setup margin is 2.5 ps at SS, on the loop from the `fit_unit` cell's operation register `kind` through the z adder
+  to the direction select of its x adder. Hold margin is 2.3 ps at FF, on a scan link in `swap_ctrl`.
 - signoff's mutants check mutates only the design top, so the tone-path unit bench catches none of its drawn
-  mutants; the three tone-path mutants stay survivors there (26 of 30 in the release run and 27 in the full run, against a bar of 26), and
-  `make tone-mutants` is the check that catches them.
-- The ECO decides which registers changed by simulation over 65,536 biased random vectors; the sign-off
-  equivalence check is the proof.
+  mutants; the three tone-path mutants stay survivors there, and `make tone-mutants` is the check that catches them.
+- The bench took 36 to 47 s for its twelve runs, depending on the load of the machine, against the plan's 40 s.
+- The layout has no spare cells for metal-only changes; the 1.1 spares came with its ECO.
+- The 1.1 ECO's detailed route stopped with DRT-1231 on pins of nets that it did not touch, and the cause was not
+  found (runs/eco_1_1.rst). The 1.2 build does not run that ECO, and its detailed route ended with 0 violations.
 - The SRAM macros have typical views only, so timing, power and IR drop through them are estimates.
 
 ## Using it
@@ -88,14 +92,12 @@ Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PAS
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants in signoff on the 1.1 RTL, the tone-path mutants, the 1.0 flow through placement, early sign-off in both modes, the floorplan and scan check |
-| `make THREADS=6` | the 1.0 database in build/flow/, then the 1.1 ECO and its routed database, GDS, LEF, netlists, SPEF, Liberty views and SDCs in build/eco/ (the thread count of release 1.0, whose database it rebuilds) |
-| `make signoff` | the above, then the full `signoff run` in both modes and the own checks of release 1.1 (`eco-checks`); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
-| `make eco-src`, `eco-synth`, `eco-patch`, `eco-handoff` | the 1.1 sources (rtl/ and tb/ with the patches of eco/), their synthesis, the ECO on the routed 1.0 database (flow/eco_diff.py, flow/eco_patch.tcl, flow/eco_route.tcl), and the frozen rules from the hold rounds to the hand-off views in build/eco/ |
-| `make eco-checks`, `eco-cases` | the own checks on the 1.1 outputs (crossings, clock trees, layout, reset, scan shift, latency on the final netlist, spare inventory), and each of them on its bad input |
-| `make eco-frozen` | writes signoff/kcal_eco.toml, the frozen table with the gates that the ECO removed |
+| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants in signoff, the tone-path mutants, the flow through placement, early sign-off in both modes, the floorplan and scan check |
+| `make THREADS=6` | the routed database, GDS, LEF, netlists, SPEF, Liberty views and SDCs in build/flow/ (the thread count of the release run; a run repeats exactly only at a fixed count) |
+| `make signoff` | the above, then the full `signoff run` in both modes and the own checks (`own-checks`); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
+| `make own-checks`, `own-cases` | the own checks on the final database and netlist (crossings, clock trees, layout, reset, scan shift, latency on the final netlist), and each of them on its bad input |
 | `make tone-mutants` | the tone-path unit bench on the RTL and on the three mutants that it must catch |
-| `make place`, `cts`, `groute`, `route`, `eco`, `final`, `gds`, `views`, `lef`, `sdc` | one stage of the 1.0 flow and what it needs. The ECO rounds (`shift`, then `func`) swap low-Vt cells on paths within `VT_HOLD_TARGET` (2 ps) of a hold miss at FF for their regular-Vt twins, which share the layout; `ECO_REPAIR_MODES="shift func"` also switches on the buffer repair round |
+| `make place`, `cts`, `groute`, `route`, `eco`, `final`, `gds`, `views`, `lef`, `sdc` | one stage of the flow and what it needs. The ECO rounds (`shift`, then `func`) swap low-Vt cells on paths within `VT_HOLD_TARGET` (2 ps) of a hold miss at FF for their regular-Vt twins, which share the layout; `ECO_REPAIR_MODES="shift func"` also switches on the buffer repair round |
 | `make checks` | crossing table at SS and FF, clock-tree report, SLVT share, utilization, M7 bands, four-state reset run |
 | `make scan-sim` | scan shift simulation through all 16 chains on the final netlist |
 | `make checks-cases`, `scan-sim-case`, `check-floorplan-case` | each own check on its bad input, where it must fail |
@@ -104,17 +106,22 @@ Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PAS
 | `make handoff-cases` | the LEF, view and SDC checks on their bad inputs |
 | `make model` | both Murphi models |
 
-Each stage writes its database under build/flow/ (1.0) or build/eco/ (1.1) and reruns only when the content of its
-inputs changes. The SDC of
+Each stage writes its database under build/flow/ and reruns only when the content of its inputs changes. The SDC of
 each mode is in constraints/; the timing views are written from the functional SDC without its driving cells.
+
+The functional ECO of release 1.1 is not part of the build, because release 1.2 is a new run. Its scripts stay in the
+tree and run at commit `00059da`: eco/eco.mk with the patches eco/kcal_1_1_rtl.patch and eco/kcal_1_1_tb.patch
+(already applied in rtl/ and tb/), flow/eco_diff.py, flow/eco_patch.tcl, flow/eco_route.tcl, flow/eco_overlap.py,
+flow/eco_frozen.py, flow/spare_plan.py, scripts/spare_inventory.py, tests/cases/spares_bad.py and
+signoff/kcal_eco.toml.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| rtl/ | the design as frozen for release 1.0, one module per file, top `kcal` |
-| eco/ | the release 1.1 patches of the RTL and bench, and the ECO's make rules |
-| tb/ | the 1.0 bench, the tone-path unit bench, the four-state reset bench, the scan shift bench and the behavioural models of the two macros |
+| rtl/ | the design, one module per file, top `kcal` |
+| eco/ | the release 1.1 patches of the RTL and bench and the ECO's make rules, which run at `00059da` |
+| tb/ | the bench, the tone-path unit bench, the four-state reset bench, the scan shift bench and the behavioural models of the two macros |
 | model/ | Python reference model, vector generator, Murphi models |
 | tests/cases/ | vectors written by model/gen_vectors.py, and the bad inputs of the own checks |
 | constraints/ | SDC by mode |
