@@ -222,9 +222,11 @@ phi_L) over the 512 samples m = 0 to 511 of one capture.
      - sat10((``CAL_PHASE`` * ``TRIM_SCALE``) >>> 12)
 
 Here round() adds one half and takes the floor, and every result saturates to its
-field. For a tone of 1000 to 1900 LSB, offsets below 64 LSB, gain errors below 5%
-and skews below 0.05 sample, the results must be within 4 (offset), 32 (gain) and
-24 (phase) of the exact fit. The trim is computed from the rounded ``CAL_PHASE``
+field. For a tone of 1000 to 1900 LSB, offsets below 64 LSB, gain errors below 5%,
+skews below 0.05 sample and a ``PHASE_INC`` whose lane phase step, 4 ``PHASE_INC``
+modulo 2^24, lies at least 2^15 (one tone period over the capture) from 0 and from
+2^23, the results must be within 4 (offset), 32 (gain), 24 (phase) and 2
+(amplitude) of the exact fit. The trim is computed from the rounded ``CAL_PHASE``
 exactly.
 
 The four lanes' results are written to the shadow set in one cycle, which also
@@ -533,7 +535,8 @@ The ``w_clk`` edge that first samples ``w_req`` high, with the cfg half idle, ta
 the request. Core sees it two core edges later (edge e). The access starts on edge
 e + 1, a read samples its register in the cycle after that edge, and a register
 write or ``COMMAND`` pulse takes effect on edge e + 3, on which the core
-acknowledge rises. ``w_ack`` rises on the third ``w_clk`` edge after the take (one
+acknowledge rises. The write port takes a table write on edge e + 3, and its core
+acknowledge rises on the next edge, one later than for a register write. ``w_ack`` rises on the third ``w_clk`` edge after the take (one
 more when a synchronizer resolves late). Back-to-back accesses therefore take about six
 ``w_clk`` cycles each. A table write that meets a pending table swap, and any
 access during a core reset, take longer, as below. ``w_err`` resets to 0, and
@@ -562,10 +565,11 @@ Swaps and table writes
        frame's first samples enter ``slot_correct``, eight cycles before the
        output word with ``n_frame``.
    * - a shadow write and a pending coefficient swap
-     - The shadow set is locked from the cycle after the request cycle (for a
-       host ``coef_swap``, from edge e + 4 of its access) until the cycle after
-       the boundary, when the commit token has passed the last stage that copies
-       a coefficient. ``STATUS[3]`` reads 1 for exactly that time. A host write
+     - The shadow set is locked while ``STATUS[3]`` is 1. ``STATUS[3]`` rises on
+       the edge that ends the request cycle (for a host ``coef_swap``, edge e + 4
+       of its access) and falls on the edge that ends the cycle after the
+       boundary cycle, when the commit token has passed the last stage that
+       copies a coefficient. A host write
        to a ``SHADOW_*`` register that lands in it completes with ``w_err`` = 1
        and no effect. An estimator block end in it is dropped whole, for all
        lanes, and makes no swap request. The calibration write waits until the
@@ -585,8 +589,10 @@ Swaps and table writes
    * - a table write while a table swap is pending
      - The write is held (its ``w_ack`` is delayed) until two cycles after the
        flip, and then lands in the new shadow half. ``STATUS[5]`` changes on the
-       edge that ends the boundary cycle, ``STATUS[4]`` stays 1 for the two
-       cycles after it, and the write port takes the write in the third.
+       edge that ends the boundary cycle, and ``STATUS[4]`` stays 1 for the two
+       cycles after it. The write port takes the write on the edge that ends the
+       third cycle after the boundary cycle, and the core acknowledge rises on the
+       next edge.
    * - a second table swap while one is pending
      - Before the boundary cycle of the first, it merges: the half select flips
        once. In the boundary cycle or in the two cycles after it (``STATUS[4]``
@@ -785,5 +791,9 @@ pointer. ``n_valid`` rises with the first output word of the frame on which the
 lanes are released, and the first valid word always has ``n_frame`` high.
 
 After a marker or fill flag with ``auto_realign`` clear, the lanes keep reading
-and ``n_valid`` stays high. The host decides whether to write ``realign``. An
-underflow restarts the search whatever ``auto_realign`` says.
+and ``n_valid`` stays high. The host decides whether to write ``realign``. With
+``auto_realign`` clear, ``n_frame`` stays on the grid of the release, every F
+words, whatever markers arrive. An underflow restarts the search whatever
+``auto_realign`` says. With ``auto_realign`` set, the word that fails a marker or
+fill check is not output, and an underflow ends the output before the second half
+of the word being read.

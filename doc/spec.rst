@@ -115,9 +115,13 @@ so both of its edges are synchronous to core and it is crossed like any other la
 signal (see Crossing plan). This fixes the order of events:
 
 * The lane synchronizer asserts as soon as the port falls and stops the lane's
-  writes at once. Core sees the reset two core edges later, at least one edge
-  before the cleared write pointer has passed the pointer synchronizer and the
-  binary pointer register.
+  writes at once. Core sees the reset two core edges later, no later than the
+  cleared write pointer has passed the pointer synchronizer and the binary
+  pointer register. In RTL it is one edge earlier. In silicon the reset's
+  synchronizer can resolve an edge late while the pointer's first stage resolves
+  an edge early, and both then arrive on the same core edge. The park while core
+  sees the reset, and the 8-cycle flush after it, keep a mixed pointer from ever
+  being read.
 * The lane synchronizer releases on the second lane edge after the port rises,
   and the lane clears its write pointer on the lane edges before that. Core
   releases two core edges later, and then parks every read pointer for the
@@ -194,7 +198,8 @@ words until its marked word is at the head, and then holds.
   word of fill on the latest lane for drift.
 * Each lane's fill is recorded in the first read cycle (``FILL``). The fill counts
   the head word, so it is the synchronized write pointer minus the read pointer of
-  the word at the head.
+  the word at the head. The fill is registered, so FILL and the fill check use the
+  synchronized write pointer of the cycle before (cycle a + 3 for FILL).
 
 While the lanes flow, three checks run on every lane in the same cycle:
 
@@ -253,8 +258,9 @@ is a cycle in which deskew presents a frame's first samples to the slots
   Requests before one boundary merge into one commit.
 * The shadow set is locked while a commit is pending, so a commit copies exactly
   the set that stood when it was requested. The lock is one register in
-  ``swap_ctrl``, set in the cycle after a request and cleared in the cycle after
-  the boundary, once the slots have loaded their copies. It is ``STATUS[3]``.
+  ``swap_ctrl``, read as ``STATUS[3]``. It rises on the edge that ends the request
+  cycle and falls on the edge that ends the cycle after the boundary cycle, once
+  the slots have loaded their copies.
   While it is set, a host shadow write is refused (``w_err``), an estimator
   block end writes nothing and requests nothing, and the sequencer's write
   waits. The selects of the shadow write mux and the acknowledge to the sequencer
@@ -349,7 +355,7 @@ one edge before the shadow set is written when nothing holds the write. It cover
 and fits, not the settle time or the capture. The count runs during a calibration
 and holds from its end until the next one starts.
 
-.. list-table:: Solve time, measured in RTL simulation (``FIGURE solve_cycles``, the same at every seed)
+.. list-table:: Solve time at an even ``TRIM_SCALE``, measured in RTL simulation (``FIGURE solve_cycles``)
    :header-rows: 1
 
    * - Build
@@ -371,8 +377,10 @@ and holds from its end until the next one starts.
      - 1,816
      - 521,544
 
-The locked goal is solve cycles times solver cells at most 540,000, so both builds
-meet it. The three-cell figure was measured after the calibration write became a
+An odd ``TRIM_SCALE`` ends 16 cycles sooner with either build, because
+``fit_unit`` then skips the correction step of each lane's trim, four steps of four
+cycles. The results are exact either way. The locked goal is solve cycles times
+solver cells at most 540,000, so both builds meet it. The three-cell figure was measured after the calibration write became a
 single write. The nine-cell figure is the earlier measurement less the same four
 cycles, and was not simulated again.
 
@@ -536,11 +544,10 @@ on every lane by construction.
      - 1
    * - search sees the marked word and accepts
      - 1
-   * - release wait
-     - 2
-   * - first lockstep read
-     - 1
-   * - sample slot register (deskew's share ends here, D = 10)
+   * - release wait, cycles a + 1 to a + 3
+     - 3
+   * - first lockstep read into the sample slot register, cycle a + 4 (deskew's
+       share ends here, D = 10)
      - 1
    * - correction pipeline
      - 7

@@ -33,14 +33,15 @@ stage = "layout"
 reason = "scan chains are stitched by placement after synthesis"
 
 # CONSTANT REGISTER BITS
-# The low bits of the slot multipliers' carry-save sum vectors are zero by
-# construction, so synthesis removes their flops and the netlist has no
+# The low bits of the slot multipliers' carry-save sum vectors change with the
+# data, but their matching carry bits are always 0, so they never reach a bit
+# that is used. Synthesis removes their flops as unused, and the netlist has no
 # partner for them.
 [[retimed]]
 registers = ["g_slot[*].u_slot_correct.product_sum_s3[0]", "g_slot[*].u_slot_correct.product_sum_s3[1]",
   "g_slot[*].u_slot_correct.term_sum_s5[0]", "g_slot[*].u_slot_correct.term_sum_s5[1]",
   "g_slot[*].u_slot_correct.term_sum_s5[2]"]
-reason = "synthesis removes the constant low bits of the slot multipliers' carry-save sums"
+reason = "the matching carry bits are always 0, so these sum bits reach no used bit and synthesis removes them as unused"
 
 # CROSSINGS
 [[crossing]]
