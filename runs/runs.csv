@@ -36,3 +36,4 @@ D2,signoff (1.1 ECO),3,6.2,0.0,2.2,0,0,13887,52.4,0,174,2026-12-24,1d98a0b 1.0 d
 1.1,release (1.1 ECO),3,6.2,0.0,2.2,0,0,13887,52.4,0,354,2026-12-24,00059da clean rebuild (1.0 database and ECO),release_1_1
 G12,groute,3,0.2,0.0,8.0,0,,13961,52,0,28,2026-12-25,9119303 clean run of release 1.2,release_1_2
 1.2,release,3,2.5,0.0,2.3,0,0,13844,52.2,0,181,2026-12-25,12d5eaf clean run (flow stages at 9119303),release_1_2
+1.3,release (documents),3,2.5,0.0,2.3,0,0,13844,52.2,0,45,2026-12-25,64111d1 --release on the 1.2 build,release_1_3

@@ -35,6 +35,12 @@ SIGNOFF_FLAGS=--record`, which built the database, the hand-off views, the full 
 before sign-off. Timing, power and IR drop through the SRAM macros rest on their typical-only views, so those
 figures are estimates.
 
+**Release 1.3** is commit `64111d1` and is **signed off** in `func` and `shift` (runs/release_1_3.rst). It corrects
+three statements of the documents and the written reason of the `[[retimed]]` waiver, and closes seven gaps of the
+block and interface specifications. RTL, bench, constraints and flow are those of 1.2, so its database and the
+figures below are those of the 1.2 run. `signoff run signoff/kcal.toml --release` at `64111d1` on that build gave
+SIGNOFF PASS.
+
 | target (requirements) | bar | release 1.1 (ECO) | release 1.2 (new run) |
 |---|---|---|---|
 | core clock 1.0625 GHz, lanes 531.25 MHz, cfg 125 MHz at SS and FF with 5% OCV and extracted parasitics | no negative slack in `func` and `shift` | setup +6.2 ps (SS, `func`), hold +2.2 ps (FF) | setup +2.5 ps (SS, `func`), hold +2.3 ps (FF, both modes); `shift` setup +1985.2 ps |
@@ -72,6 +78,11 @@ Closed in release 1.2:
 - rtl/ and tb/ hold the 1.1 patches, and the build is one flow run again; the 1.1 ECO scripts stay in the tree
 - the clean run and the release run, SIGNOFF PASS in both, every own check passing and failing on its bad input
   (runs/release_1_2.rst)
+
+Closed in release 1.3: the solve time at an odd `TRIM_SCALE`, the reason of the `[[retimed]]` waiver, the lane
+reset timing in silicon; the latency table's release wait and first read and the registered fill, the edges of
+`STATUS[3]`, the core acknowledge of a table write, the amplitude tolerance, the tone range of the fit's precision,
+`n_frame` with `auto_realign` clear, and the word that fails a check (runs/release_1_3.rst).
 
 Open:
 - Setup margin is 2.5 ps at SS, on the loop from the `fit_unit` cell's operation register `kind` through the z adder
